@@ -267,16 +267,20 @@ module stream_engine #(
   // SAVE WATERMARK
   // ---------------------------------------------------------------------------
   // Reads in flight count as unread; between pieces the last issued word stays published,
-  // because the next piece may read that word again.
+  // because the next piece may read that word again. The watermark is published from the edge
+  // that starts the segment, so no restore engine starting with it can see an idle save engine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wm_active <= 1'b0;
       wm_low <= 20'd0;
       wm_high <= 20'd0;
     end else begin
-      wm_active <= running & save_mode & ~(reader_done & outstanding_none);
+      wm_active <= (seg_start & seg_save) | (running & save_mode & ~(reader_done & outstanding_none));
       wm_high <= end_key;
-      if (!outstanding_none)
+      if (seg_start) begin
+        wm_low <= 20'd0;
+        wm_high <= {seg_end_unit, seg_end_word};
+      end else if (!outstanding_none)
         wm_low <= desc_key[desc_receive[2:0]];
       else if (reader_active)
         wm_low <= {reader_unit, reader_word};
