@@ -1,0 +1,34 @@
+# CLOCKS
+# The tester drives both clock ports with one shift clock
+create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_mgmt}]
+set_clock_uncertainty -setup 75 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+
+# MODE
+# Shift holds the chains in shift
+set_case_analysis 1 [get_ports scan_en]
+# Neither reset moves while the chains shift
+set_case_analysis 1 [get_ports rst_core_n]
+# Neither reset moves while the chains shift
+set_case_analysis 1 [get_ports rst_mgmt_n]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays carry twice the cell derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_mgmt}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival clk_scan]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan -max 3000 $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max 3000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]

@@ -1,0 +1,124 @@
+source flow/settings.tcl
+read_libraries
+read_db $build_dir/floorplan/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# KEEP-OUT AND CORE
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([microns [$box dx]] - $fp_keepout_size) < 0.01 && abs([microns [$box dy]] - $fp_keepout_size) < 0.01} {
+    set keepout [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+if {$keepout eq {}} { error "pdn: no keep-out blockage in the floorplan" }
+lassign $keepout ko_lx ko_ly ko_ux ko_uy
+set keepout_cx [expr {($ko_lx + $ko_ux) / 2.0}]
+set keepout_cy [expr {($ko_ly + $ko_uy) / 2.0}]
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -obstructions {M1 M2 M3 M4 M5 M6 M7 M8}
+add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
+
+# M5 and M6 straps, doubled in a band around the keep-out
+foreach {layer setting low high centre} [list M5 $pdn_m5 $core_lx $core_ux $keepout_cx M6 $pdn_m6 $core_ly $core_uy $keepout_cy] {
+  set width [dict get $setting width]
+  set spacing [dict get $setting spacing]
+  set pitch [dict get $setting pitch]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4.0}]
+  set first [expr {ceil(($centre - $pdn_dense_reach - $low - $pitch * 0.75) / $pitch) * $pitch + $pitch * 0.75}]
+  set count [expr {int(2.0 * $pdn_dense_reach / $pitch)}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $first -number_of_straps $count
+}
+
+# M8 and M9 straps under the bump rows and columns
+# The bump grid has a site at the keep-out centre; each row and column carries two VDD/VSS pairs
+# inside the pad, at -7.5, -2.5, +2.5 and +7.5 um of its centre line.
+set width [dict get $pdn_top width]
+set spacing [dict get $pdn_top spacing]
+set pair [expr {$width + $spacing}]
+foreach {layer low centre} [list M8 $core_ly $keepout_cy M9 $core_lx $keepout_cx] {
+  foreach shift [list [expr {-1.5 * $pair}] [expr {0.5 * $pair}]] {
+    set offset [expr {fmod($centre + $shift - $width / 2.0 - $low, $pdn_bump_pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pdn_bump_pitch}] }
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pdn_bump_pitch -offset $offset
+  }
+}
+
+# M7 carries only the landings of the M6 to M8 via stacks.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $pdn_cut_pitch_m6_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
+
+# MACRO GRID
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# M8 and M9 have no resistance in the platform, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance $pdn_m8_res
+set_layer_rc -layer M9 -resistance $pdn_m9_res
+
+# BUMPS
+# Each bump is a block pin on the M9 straps of its own net under its pad; the site at
+# the keep-out centre has none. VDD and VSS alternate as a checkerboard.
+set bumps {VDD 0 VSS 0}
+set die [$block getDieArea]
+set half [expr {$pdn_bump_pad / 2.0}]
+set m9 [[ord::get_db_tech] findLayer M9]
+set first_column [expr {int(ceil(([microns [$die xMin]] + $half - $keepout_cx) / $pdn_bump_pitch))}]
+set last_column [expr {int(floor(([microns [$die xMax]] - $half - $keepout_cx) / $pdn_bump_pitch))}]
+set first_row [expr {int(ceil(([microns [$die yMin]] + $half - $keepout_cy) / $pdn_bump_pitch))}]
+set last_row [expr {int(floor(([microns [$die yMax]] - $half - $keepout_cy) / $pdn_bump_pitch))}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  $bpin setPlacementStatus FIRM
+  for {set column $first_column} {$column <= $last_column} {incr column} {
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      if {$column == 0 && $row == 0} { continue }
+      if {(($column + $row) % 2 == 0) != ($net_name eq "VDD")} { continue }
+      set x [expr {round(($keepout_cx + $column * $pdn_bump_pitch) * $dbu)}]
+      set y [expr {round(($keepout_cy + $row * $pdn_bump_pitch) * $dbu)}]
+      set pad_dbu [expr {round($half * $dbu)}]
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} { continue }
+          set lx [expr {max([$sbox xMin], $x - $pad_dbu)}]
+          set ux [expr {min([$sbox xMax], $x + $pad_dbu)}]
+          set ly [expr {max([$sbox yMin], $y - $pad_dbu)}]
+          set uy [expr {min([$sbox yMax], $y + $pad_dbu)}]
+          if {$lx < $ux && $ly < $uy} {
+            odb::dbBox_create $bpin $m9 $lx $ly $ux $uy
+          }
+        }
+      }
+      dict incr bumps $net_name
+    }
+  }
+}
+puts [format "pdn: bump columns %d..%d, rows %d..%d, %d VDD and %d VSS bumps" \
+  $first_column $last_column $first_row $last_row [dict get $bumps VDD] [dict get $bumps VSS]]
+
+save_stage pdn pdn

@@ -1,0 +1,110 @@
+# DESIGN
+set design tongs_cse
+set build_dir [file normalize build/$design]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/$design/synth/$design.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_func.sdc"}]
+set thread_count 8
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L SL}
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
+foreach macro $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$macro.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# FLOORPLAN
+set fp_utilization 0.54
+set fp_aspect 1.5
+set fp_core_space 2.16                 ;# 8 rows, 40 sites
+set fp_keepout_size 24.0
+set fp_keepout_north 22.0              ;# keep-out centre above the core centre
+set fp_engine_orient {MY R0 MY R0}     ;# engines 0..3, pairs face a shared channel
+# West to east: channel weights share what the macros leave of the core width.
+set fp_channel_weight {west 1.0 sem 0.6 ch01 1.1 ch23 1.1 east 0.8}
+set fp_macro_halo 1.08
+set fp_tap_master TAPCELL_ASAP7_75t_L
+set fp_tap_distance 25
+set fp_pin_hor_layer M4
+set fp_pin_ver_layer M5
+set fp_pin_sides {
+  bottom {axi_*}
+  top    {snp_*}
+  left   {drn_* clk_core rst_core_n}
+  right  {mgmt_* scan_* clk_mgmt rst_mgmt_n}
+}
+
+# POWER GRID
+set pdn_rail_width 0.018
+set pdn_rail_pitch 0.54
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8}
+set pdn_dense_reach 36.0               ;# half-width of the band of doubled M5 and M6 straps around the keep-out
+set pdn_top {width 1.6 spacing 3.4}    ;# M8 and M9, two VDD/VSS pairs under each bump row and column
+set pdn_bump_pitch 45.0
+set pdn_bump_pad 20.0
+set pdn_cut_pitch_m6_m8 {0.34 0.08}
+set pdn_cut_pitch_m8_m9 0.114
+set pdn_m8_res 8.4e-3
+set pdn_m9_res 8.9e-3
+
+# SCAN
+set scan_chain_count 16
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
+               DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
+set scan_async_ports {rst_core_n rst_mgmt_n}
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_inverter_master INVx2_ASAP7_75t_L
+set scan_enable_leaf_master BUFx4_ASAP7_75t_L
+set scan_enable_trunk_master BUFx8_ASAP7_75t_L
+set scan_enable_leaf_fanout 16
+set scan_enable_trunk_fanout 16
+set scan_port_buffer_master BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.64
+set place_min_layer M2
+set place_max_layer M7
+set place_clock_min_layer M4
+set place_layer_adjustment 0.25
+set place_report_paths 20
+
+# LIBRARIES AND DESIGN
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  foreach lib $::slow_libs { read_liberty $lib }
+  set_dont_use $::dont_use
+  set_thread_count $::thread_count
+}
+
+proc save_stage {stage name} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$name.odb
+  write_def $::build_dir/$stage/$name.def
+}
+
+proc constrain_pin_sides {} {
+  foreach {side patterns} $::fp_pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] { lappend names [get_name $port] }
+    }
+    set_io_pin_constraint -pin_names $names -region $side:*
+  }
+}

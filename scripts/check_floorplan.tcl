@@ -1,0 +1,284 @@
+source flow/settings.tcl
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/place/placed.def"}]
+# The outline gives exactly 54% to the synthesized cells with their scan twins, taps and macros, so
+# the placed design may only rise above it: by the scan enable tree, lockup latches and the repair
+# buffers, about one point. Row and site snapping moves it by under 0.1 point either way.
+set utilization_below 0.2
+set utilization_above 1.5
+set aspect_tolerance 0.005
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set misses 0
+
+proc figure {name value pass} {
+  puts [format "%-28s %-50s %s" $name $value [expr {$pass ? "PASS" : "FAIL"}]]
+  if {!$pass} { incr ::misses }
+}
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+proc source_of {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne ""} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return {none {}} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list inst $inst]
+    }
+  }
+  return {none {}}
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+figure aspect_ratio [format "%.4f (%.3f x %.3f um), target %.1f" $aspect [microns [$die dx]] [microns [$die dy]] $fp_aspect] \
+  [expr {abs($aspect - $fp_aspect) <= $aspect_tolerance && [$die dx] > [$die dy]}]
+
+# KEEP-OUT
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([microns [$box getDX]] - $fp_keepout_size) < 0.01 && abs([microns [$box getDY]] - $fp_keepout_size) < 0.01} {
+    set keepout [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+figure keepout_blockage [expr {$keepout eq {} ? "none of $fp_keepout_size um" : [format "%.3f %.3f %.3f %.3f" [microns [$keepout xMin]] [microns [$keepout yMin]] [microns [$keepout xMax]] [microns [$keepout yMax]]]}] \
+  [expr {$keepout ne {}}]
+set keepout_area 0.0
+if {$keepout ne {}} {
+  set keepout_area [expr {[microns [$keepout dx]] * [microns [$keepout dy]]}]
+  set northeast [expr {[$keepout xCenter] > [$die xCenter] && [$keepout yCenter] > [$die yCenter]}]
+  figure keepout_northeast [format "centre (%.3f %.3f), die centre (%.3f %.3f)" [microns [$keepout xCenter]] [microns [$keepout yCenter]] [microns [$die xCenter]] [microns [$die yCenter]]] $northeast
+  set missing {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin]
+          && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} { set covered 1 }
+    }
+    if {!$covered} { lappend missing $layer }
+  }
+  figure keepout_obstructions [expr {$missing eq {} ? "M1 to M8 blocked" : "missing on $missing"}] [expr {$missing eq {}}]
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $keepout]} { lappend intruders [$inst getName] }
+  }
+  figure keepout_cells "[llength $intruders] instances inside [lrange $intruders 0 2]" [expr {[llength $intruders] == 0}]
+  set wires 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [expr {[$sbox isVia] ? [[$sbox getBlockVia] getBottomLayer] : [$sbox getTechLayer]}]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] <= 8 && [overlaps $sbox $keepout]} { incr wires }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {[$layer getRoutingLevel] <= 8 && [$layer getRoutingLevel] > 0 && [overlaps $shape $keepout]} { incr wires }
+      }
+    }
+  }
+  figure keepout_wires "$wires wire or via shapes on M1 to M8 inside" [expr {$wires == 0}]
+}
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keepout_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+figure utilization_pct [format "%.2f%% (cells and taps %.0f, macros %.0f, core less keep-out %.0f um2), target %.0f -%.1f +%.1f" \
+  $utilization $cell_area $macro_area $core_area [expr {100 * $fp_utilization}] $utilization_below $utilization_above] \
+  [expr {$utilization >= 100.0 * $fp_utilization - $utilization_below && $utilization <= 100.0 * $fp_utilization + $utilization_above}]
+
+# MACROS
+set bad_orient {}
+set outside {}
+set overlapping {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MY MX R180}} { lappend bad_orient "[$inst getName] [$inst getOrient]" }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+      || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend outside [$inst getName]
+  }
+  if {$keepout ne {} && [overlaps $box $keepout]} { lappend overlapping "[$inst getName]/keep-out" }
+  foreach other $macros {
+    if {$other ne $inst && [$inst getName] < [$other getName] && [overlaps $box [$other getBBox]]} {
+      lappend overlapping "[$inst getName]/[$other getName]"
+    }
+  }
+}
+figure macro_count "[llength $macros] macros, expected 12" [expr {[llength $macros] == 12}]
+figure macro_orientation [expr {$bad_orient eq {} ? "R0 MY MX R180 only" : [lrange $bad_orient 0 2]}] [expr {$bad_orient eq {}}]
+figure macro_legality "[llength $outside] unplaced or outside the core, [llength $overlapping] overlaps" \
+  [expr {[llength $outside] + [llength $overlapping] == 0}]
+set slices {}
+foreach inst $macros {
+  if {[regexp {u_engine\\?\[(\d+)\\?\].*u_stage_(lo|hi)} [$inst getName] -> engine half]} { dict set slices $engine $half $inst }
+}
+set slice_faults {}
+foreach engine {0 1 2 3} {
+  if {![dict exists $slices $engine lo] || ![dict exists $slices $engine hi]} { lappend slice_faults "engine $engine incomplete"; continue }
+  set lo [dict get $slices $engine lo]
+  set hi [dict get $slices $engine hi]
+  set orient [lindex $fp_engine_orient $engine]
+  if {[$lo getOrient] ne $orient || [$hi getOrient] ne $orient} { lappend slice_faults "engine $engine not $orient" }
+  if {[[$lo getBBox] xMin] != [[$hi getBBox] xMin] || [[$lo getBBox] yMax] > [[$hi getBBox] yMin]} { lappend slice_faults "engine $engine not stacked" }
+}
+if {$keepout ne {} && [dict exists $slices 2 lo] && [dict exists $slices 3 lo]} {
+  if {[$keepout xMin] < [[[dict get $slices 2 lo] getBBox] xMax] || [$keepout xMax] > [[[dict get $slices 3 lo] getBBox] xMin]} {
+    lappend slice_faults "keep-out not between engines 2 and 3"
+  }
+}
+figure engine_slices [expr {$slice_faults eq {} ? "stacked, mirrored $fp_engine_orient" : [join $slice_faults ", "]}] [expr {$slice_faults eq {}}]
+
+# PIN SIDES
+set wrong {}
+set counts {left 0 right 0 top 0 bottom 0}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set name [$bterm getName]
+  set expected ""
+  foreach {side patterns} $fp_pin_sides {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set expected $side } }
+  }
+  set box [$bterm getBBox]
+  set side [expr {[$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" : [$box yMax] >= [$die yMax] ? "top" : [$box yMin] <= [$die yMin] ? "bottom" : "none"}]
+  if {$side ne "none"} { dict incr counts $side }
+  if {$expected eq "" || $side ne $expected} { lappend wrong "$name $side" }
+}
+figure pin_sides "[llength $wrong] misplaced [lrange $wrong 0 2]; west [dict get $counts left], east [dict get $counts right], north [dict get $counts top], south [dict get $counts bottom]" \
+  [expr {[llength $wrong] == 0}]
+
+# SCAN CHAINS
+# The next scan load of a net, through the buffers that repair may have put into the chain.
+proc next_scan_load {net chain} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 24 && $nets ne {}} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list out {}] }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDF} $master] && $pin eq "SI"} { return [list flop $inst] }
+        if {[regexp {^DLL} $master] && $pin eq "D"} { return [list latch $inst] }
+        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} { lappend further [[$inst findITerm Y] getNet] }
+      }
+    }
+    set nets $further
+  }
+  return {none {}}
+}
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF} $master]} { lappend flops $inst }
+  if {[regexp {^(DFF|DHL)} $master]} { lappend plain [$inst getName] }
+}
+figure scan_flops "[llength $flops] scan flops, [llength $plain] plain flops" [expr {[llength $flops] > 0 && [llength $plain] == 0}]
+set lengths {}
+set chain_faults {}
+set seen 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set port [$block findBTerm scan_in\[$chain\]]
+  set net [expr {$port eq "NULL" || $port eq "" ? "NULL" : [$port getNet]}]
+  set length 0
+  set crossings 0
+  set clock ""
+  set last ""
+  set ended 0
+  set latched 0
+  for {set step 0} {$step < 100000 && $net ne "NULL" && $net ne ""} {incr step} {
+    lassign [next_scan_load $net $chain] kind inst
+    set net NULL
+    if {$kind eq "out"} { set ended 1; break }
+    if {$kind eq "latch"} {
+      set latched 1
+      set net [[$inst findITerm Q] getNet]
+    } elseif {$kind eq "flop"} {
+      lassign [source_of [[$inst findITerm CLK] getNet]] - root
+      if {$clock ne "" && $root ne $clock} {
+        if {!$latched} { lappend chain_faults "chain $chain crosses without a lockup latch" }
+        incr crossings
+      }
+      set latched 0
+      set clock $root
+      incr length
+      set last $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  if {!$ended} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
+  if {$crossings > 1} { lappend chain_faults "chain $chain crosses $crossings times" }
+  if {$last ne ""} {
+    lassign [source_of [[$last findITerm D] getNet]] kind driver
+    if {$kind eq "port" && [string match rst_* $driver]} { lappend chain_faults "chain $chain ends on a synchroniser" }
+    if {$kind eq "inst" && [regexp {^SDF} [[$driver getMaster] getName]]} {
+      lassign [source_of [[$driver findITerm CLK] getNet]] - driver_clock
+      if {$driver_clock ne $clock} { lappend chain_faults "chain $chain ends on a synchroniser" }
+    }
+  }
+  lappend lengths $length
+  incr seen $length
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+figure scan_chains "[llength $lengths] chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $seen of [llength $flops] chained" \
+  [expr {[llength $lengths] == $scan_chain_count && $spread <= 1 && $seen == [llength $flops] && [llength $flops] > 0}]
+figure scan_chain_rules [expr {$chain_faults eq {} ? "one crossing at most, through a lockup latch; no synchroniser at an end" : [lrange $chain_faults 0 2]}] \
+  [expr {$chain_faults eq {}}]
+
+# ROUTING LAYERS
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} { lappend high [$net getName] }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > 7} { lappend high [$bterm getName] }
+      }
+    }
+  }
+}
+figure signal_layers "flow $place_min_layer to $place_max_layer, [llength [lsort -unique $high]] signal nets or pins above M7" \
+  [expr {$place_max_layer eq "M7" && [llength $high] == 0}]
+
+puts [expr {$misses ? "floorplan check: $misses misses" : "floorplan check: all targets met"}]
+exit [expr {$misses ? 1 : 0}]
