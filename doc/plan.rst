@@ -1,0 +1,280 @@
+Tongs-CSE specification and plan
+================================
+
+Tongs-CSE is the preemption and context-switch engine of one compute cluster of a multi-tenant inference accelerator. On a preempt command it drains the cluster to an instruction boundary, freezes and snapshots the loop counters and semaphores, saves the outgoing tenant's accumulators and live scratchpad ranges to memory through an AXI4 manager, and restores the incoming tenant from its image. We build it as one flat block, ``tongs_cse``, in ASAP7 at 1.0 GHz, with four stream engines, 12 SRAM macros and about 50,000 cells. The cell count is an estimate until the first synthesis.
+
+The ports, packet formats, table layouts and every rule seen at the ports are specified in the interface note (doc/interface.rst). This plan gives the structure, the throughput and latency derivations, the clocks and resets, the timing and power plans and the floorplan.
+
+We keep the block flat. A whole sign-off run of 50,000 cells fits the machine, and one level avoids sharing the IR-drop limit and the port budgets between levels. The four engines are identical, so a hardened engine stays possible if run time grows, but it is not planned.
+
+Units
+-----
+
+=====================  =====  ==========================================================================
+unit (module)          clock  contents
+=====================  =====  ==========================================================================
+``mgmt_link``          mgmt   link receiver and transmitter, credit counters, packet framing, drop logic
+``cdc_fifo`` (2)       both   command FIFO and response FIFO, 8 x 64 bits plus last, Gray pointers
+``cfg_decoder``        core   packet decode, command dispatch, status packets, held completion status
+``drain_sequencer``    core   issue stop, ordered drain handshakes, freeze, release, counter fetch flags
+``snapshot_unit``      core   768 snapshot flops, loop-state write, semaphore save and write-back, loop-counter port
+``context_table``      core   two 256x128 macros, 32 slot valid bits, access arbitration
+``sem_shadow``         core   two 256x32 macros
+``stream_scheduler``   core   segment cuts, engine assignment, ordering rule, CRC fold
+``stream_engine`` (4)  core   address generator, ``byte_aligner``, ``crc32_unit``, staging buffer control, two 64x256 macros
+``axi_manager``        core   AW, W, B, AR and R channels, burst arbitration, R routing FIFO
+``snapshot_port``      core   snapshot read and write arbitration between the engines and the snapshot unit
+=====================  =====  ==========================================================================
+
+Wrappers hide every technology cell: ``stage_ram``, ``ctx_ram`` and ``sem_ram`` for the macros, ``clock_gate`` for the clock gates (latch and AND, with ``scan_en`` as test enable), ``sync_cell`` for two-flop synchronizers and ``reset_sync`` for the three-flop reset synchronizers. Every register group of 32 or more flops with a load enable has a ``clock_gate``.
+
+The engine count is the parameter ``NUM_ENGINES``, fixed at 4. Three engines move at most 96 bytes a cycle against the 128 an overlapped swap needs. A fifth adds two macros and logic that the 64-byte ports cannot use.
+
+Data path and throughput
+------------------------
+
+Every byte crosses two ports. A save reads the snapshot read port (north) and writes AXI W (south). A restore reads AXI R and writes the snapshot write port. Each port carries 64 bytes a cycle, so two engines save and two restore at full rate, each at 32 bytes a cycle. At 1.0 GHz, 64 bytes a cycle matches one HBM3E channel.
+
+- The two 64x256 macros of an engine are the low and high 32-byte lanes of one staging buffer of 64 words of 64 bytes (4 KB). Both are single-port, so the AXI side and the aligner side take the buffer on alternate turns. The AXI side has priority, and the aligner side holds two 64-byte words so that it loses no cycle. At full rate each macro is busy every cycle, so a lost cycle is 32 lost bytes.
+- The aligner and the CRC sit on the snapshot side of the buffer at 32 bytes a cycle. They see image order both for a save and for a restore, so one CRC position serves both.
+- The AXI side moves raw 64-byte words at the burst rate. Save engines alternate bursts on W, and restore engines alternate bursts on AR, so R returns in alternating runs of 4 beats whatever the memory does across IDs.
+- The scheduler cuts the save and restore images at the same 4 KB multiples of the image offset, so save engine k and restore engine 2+k walk the same part of the address order. The ordering rule of the interface note (section Snapshot use) then holds a restore write only where a save has still to read, and in the workload the restore already trails the save by the memory latency.
+
+Swap cycles
+~~~~~~~~~~~
+
+The testbench prints ``FIGURE swap_cycles N``, counted from the first snapshot read or AR of the swap's streams to the last B response or the last stream snapshot write, whichever is later. The semaphore read before the streams and the semaphore write-back after them are outside the figure. The workload saves a 64 KB image while it restores another 64 KB image, at a memory read latency of 8 cycles. The save path and the restore path run side by side.
+
+========================================================  ==========  =============
+term                                                      save path   restore path
+========================================================  ==========  =============
+first snapshot read to the first W beat                   12
+first AR to the first R beat (8 cycles memory latency)                10
+data, 1,024 beats of 64 bytes at one beat a cycle         1,024       1,024
+last W beat to its B response                             4
+last R burst drained at 32 bytes a cycle to the port                  8
+total                                                     1,040       1,042
+========================================================  ==========  =============
+
+The later path and a few cycles lost where the W and R alternation starts give about 1,050 cycles, against the specification's limit of 1,100. These are estimates. The figure from the workload run is to be fixed from the first simulation of the RTL (section Figures).
+
+After the last stream transfer the scheduler folds the segment CRCs, one length bit a cycle for each segment, and the snapshot unit writes the semaphores back. With two restore segments this adds about 50 cycles before the status, outside the figure.
+
+Layouts whose restore segment starts at words that a save engine has still to read hold that restore engine until the save passes them. At worst this approaches a save followed by a restore, about 2,070 cycles, so the figure holds for the workload and not for every layout.
+
+Memory latency
+~~~~~~~~~~~~~~
+
+A restore engine issues an AR only with room for the whole burst, so while its aligner works on one 256-byte burst it can have 15 more in flight, 3,840 bytes. Both restore engines together keep R full at 64 bytes a cycle when each has 32 bytes for every cycle of the round trip in flight. The round trip is the memory read latency plus about 10 cycles in the block (AR register, R register and skid buffer, routing FIFO, buffer write and turn). 3,840 / 32 = 120 cycles of round trip, so the rate holds up to a memory read latency of about 110 cycles. Beyond it R runs with gaps. The swap figure assumes the testbench's 8 cycles, and a run at 100 cycles shows that only the start moves.
+
+Memories
+--------
+
+==================================  ===============  ===============  ===================================================
+instances                           macro            size (um)        use
+==================================  ===============  ===============  ===================================================
+``u_engine[e].u_stage_lo/hi`` (8)   fakeram7_64x256  33.25 x 46.80    staging buffer, low and high 32-byte lane
+``u_ctx.u_ram0/1`` (2)              fakeram_256x128  16.72 x 84.00    context table, even and odd rows
+``u_sem.u_ram0/1`` (2)              fakeram7_256x32  8.36 x 42.00     semaphore shadow, even and odd words
+==================================  ===============  ===============  ===================================================
+
+The 12 macros cover 15,960 um2. Their pins and power pins are on M4, and they block M1 to M4. Macro inputs come from flops, and macro outputs are registered before other logic with at most one select level. The kit ships no behavioural model for fakeram7_64x256, so the project writes one for each macro, which drives X on ``rd_out`` in a cycle that follows one without ``ce_in``. The timing views are typical only, so every figure that rests on them is an estimate and the macros carry a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========================  ======  ========================  =====
+clock          port                         period  uncertainty setup / hold  mode
+=============  ===========================  ======  ========================  =====
+``clk_core``   ``clk_core``                 1.0 ns  30 / 8 ps                 func
+``clk_mgmt``   ``clk_mgmt``                 2.5 ns  75 / 8 ps                 func
+``clk_scan``   ``clk_core``, ``clk_mgmt``   10 ns   75 / 8 ps                 shift
+=============  ===========================  ======  ========================  =====
+
+- ``clk_core`` and ``clk_mgmt`` are asynchronous. Every crossing goes through a ``sync_cell`` or a ``cdc_fifo``, constrained by ``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``.
+- The crossings are the Gray pointers of the two FIFOs, the copy of each reset in the other domain and the link's report that a status has been sent.
+- In shift mode the tester drives both clock ports with the one 100 MHz shift clock, defined once as ``clk_scan`` on both. ``scan_en`` is 1 and both resets are inactive by case analysis. Full scan runs in 16 balanced chains. A chain crosses between the two domains at most once, through a lockup latch (DLLx1), because the chip does not balance the two clock ports against each other.
+- Every flop is synchronous, the reset synchronizers included, so every flop can be a scan flop.
+
+Each domain's reset is synchronized in assertion and release by ``reset_sync`` and then carried by a pipelined tree of one or two register stages per unit. A reset is therefore a timed synchronous path at 1.0 GHz, and no asynchronous assertion reaches a live neighbour or the data input of a tree register. The port-open flops close each port one cycle before the logic behind it enters reset, which replaces gating the handshake outputs with the asynchronous reset. The resulting edge counts, the minimum assertion time and what each reset alone does are given in the interface note (section Resets). Each domain's reset is also synchronized into the other domain, following the reset-domain-crossing guidance of "Addressing the Challenges of Reset Verification in SoC Designs" (section II.B.iii), so a reset of one domain alone corrupts nothing in the other.
+
+A short four-state simulation checks that no control output is unknown after reset, the X-propagation check that section III.B of the same paper recommends.
+
+Timing plan
+-----------
+
+Setup is met at SS (0.63 V, 100 C) and hold at FF, each with 5% OCV derates and extracted parasitics, in each mode. Scan flops, clock gates, uncertainty and derates are in from the first placement.
+
+Clock tree
+~~~~~~~~~~
+
+- Insertion delay at most 350 ps and skew at most 30 ps between registers, both at SS. The project's own scripts measure both.
+- The macro clock pins sit on the register tree slightly ahead of the flops that drive them, which covers the macros' 50 ps of input hold without thousands of hold buffers.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion delay cancels except for its 5% derate, at most 17.5 ps at the insertion limit. The internal budget is what remains of the period after the external delay, the setup uncertainty and that derate. For an input it covers the wire from the pin and the setup of the capture flop, and for an output the clock-to-output of the launch flop and the wire to the pin.
+
+========================  =====  ======  ==============  ===========  =======  ===============
+interface                 edge   period  external delay  uncertainty  derate   internal budget
+========================  =====  ======  ==============  ===========  =======  ===============
+AXI4 (``axi_``)           south  1.0 ns  500 ps          30 ps        17.5 ps  452 ps
+snapshot (``snp_``)       north  1.0 ns  400 ps          30 ps        17.5 ps  552 ps
+drain (``drn_``)          west   1.0 ns  450 ps          30 ps        17.5 ps  502 ps
+management (``mgmt_``)    east   2.5 ns  1.0 ns          75 ps        17.5 ps  1,407 ps
+scan in func (``scan_``)  east   1.0 ns  500 ps          30 ps        17.5 ps  452 ps
+every port in shift       all    10 ns   3.0 ns          75 ps        17.5 ps  6,907 ps
+========================  =====  ======  ==============  ===========  =======  ===============
+
+Inputs are driven by BUFx4_ASAP7_75t_L and the clocks by BUFx8_ASAP7_75t_L. Each output drives 10 fF. Each valid/ready port has a two-entry skid buffer. Its raw ready input drives only the load enable of the port's own output stage, inside the input budget, and is captured in a flop for every other use.
+
+Freeze latency
+~~~~~~~~~~~~~~
+
+The freeze must be at the port within 4 cycles of the last drain acknowledge (the specification's limit). The design takes 3.
+
+=======  ===============================================================================
+cycle    event
+=======  ===============================================================================
+0        ``drn_dma_st_ack`` high at the port
+edge 1   acknowledge captured in its input flop
+1        the sequencer, waiting on the DMA store drain, decodes the acknowledge
+edge 2   sequencer freeze flop set
+2        freeze carried to the ``drn_freeze`` output flop and to the capture-enable flops of the 24 snapshot clock gates in the west strip
+edge 3   output flop and capture-enable flops set
+3        ``drn_freeze`` high at the port, the 24 gate enables high
+edge 4   the 768 snapshot flops capture ``drn_lc_mtx``, ``drn_lc_vec`` and ``drn_lc_dma``, capture enable cleared
+=======  ===============================================================================
+
+The freeze fans out to 24 gate enables through its own register stage, not to 768 flops, so the sequencer's path stays short.
+
+Loop-counter latency
+~~~~~~~~~~~~~~~~~~~~
+
+A restored counter must be at the port within 5 cycles of its request (the specification's limit). The design takes 4. Counter i of unit u lies in row 2u + i/4, which is at address slot * 8 + u in both context macros, so both are read at once and index bit 2 picks the macro.
+
+=======  ===============================================================================
+cycle    event
+=======  ===============================================================================
+0        request at the port
+edge 1   request captured in its input flops
+1        priority select (the loop-counter port always wins), address {current slot, u}
+edge 2   macro input flops of both context macros loaded
+2        macro inputs stable
+edge 3   macros sample and read
+3        read data out after about 240 ps with derate, one 8-to-1 select by the index (unit 3 forced to 0)
+edge 4   response output flops loaded
+4        response at the port
+=======  ===============================================================================
+
+The context macros sit in the west strip beside the loop-counter pins, so the select and the wire to the output flops fit in cycle 3.
+
+Paths that need care
+~~~~~~~~~~~~~~~~~~~~
+
+- SRAM read to register, about 240 ps with derate.
+- The 256-bit CRC step, about 8 XOR levels, split over two stages if needed.
+- The 32-byte aligner.
+- The AXI R broadcast and the W select across the block, with a register at the port and one at each engine.
+- The freeze fanout and the context-table read above.
+- The CRC fold multiply.
+
+SLVT is limited to 32% of the cells, so synthesis maps to LVT first and uses SLVT only where slack needs it.
+
+Power grid
+----------
+
+- M1 and M2 rails run on every row.
+- Vertical M5 and horizontal M6 straps carry current down from M8 (horizontal) and M9 (vertical), which run under the bump rows and columns. M7 has only the via landings the stack needs. M5 straps also land on the macros' M4 power pins.
+- The straps are densest around the keep-out, where the missing bump leaves the thinnest feed and the aligners and CRC trees draw the most current.
+- The buses that cross from north to south run on M5 and M7 between the straps, so the strap pitch there is set together with the routing demand.
+- Strap widths and pitches are set at the first power-grid run and recorded here.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% of each rail at 1.25 times the power of the swap workload. Static drop is linear in current, so at the workload's own power, which sign-off measures, the limit is 3% / 1.25 = 2.4%, or 16.8 mV at 0.7 V. Each SRAM is taken at 3 mW on top of its Liberty power. The block is flat, so the whole limit is its own, from its bumps to its cells.
+
+===================  ==========  ===================================================
+part of the grid     share       figure from the first power-grid run
+===================  ==========  ===================================================
+M8 and M9            8.0 mV      to be fixed from the first synthesis and placement
+M5 to M7             5.0 mV      to be fixed from the first synthesis and placement
+M1 and M2 rails      3.8 mV      to be fixed from the first synthesis and placement
+total                16.8 mV     to be fixed from the first synthesis and placement
+===================  ==========  ===================================================
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.5:1 rectangle with its long edges north and south. Utilization is the area of standard cells, taps and macros over the core less the keep-out, and must be 54%. The core fills the die, so one rectangle serves for outline, core and utilization. From the synthesized area we compute
+
+- core area = (cell area + tap area + macro area) / 0.54 + keep-out area,
+- height = sqrt(core area / 1.5), width = 1.5 x height,
+
+and round the height up to a whole number of 0.27 um rows and the width up to a whole number of 0.054 um sites.
+
+With the planning figures, about 18,000 flops and 10,000 um2 of cells, 15,960 um2 of macros and the 576 um2 keep-out, the core is about 48,650 um2, or 270 x 180 um. The outline is computed again from the first synthesis and fixed at the RTL freeze.
+
+Placement
+~~~~~~~~~
+
+- The engines are north-south slices, because their data runs from the snapshot port (north) through the buffer to AXI (south). Each slice stacks its two macros, 33.25 x 93.6 um.
+- Neighbouring slices are mirrored (MY and R0), so the macros' M4 pins of engines 0 and 1, and of engines 2 and 3, face a shared logic channel of about 22 um. Macros turn only by R0, MY, MX and R180.
+- Aligners, CRCs and snapshot-side control lie in the north band, the AXI side and ``axi_manager`` in the south band, buffer control in the channels.
+- The west strip holds the sequencer, the snapshot flops beside the loop-counter pins, the two context macros stacked and the two semaphore macros. The link, the FIFOs and the decoder lie at the east edge.
+- Across the width this is about 40 um of west strip, 133 um of macros, 62 um of channels, a few um between engines 1 and 2 and about 30 um at the east edge. Across the height the 93.6 um slices leave about 43 um each for the north and south bands.
+
+Pins
+~~~~
+
+Pins on the north and south edges use M5 and M7, those on the west and east edges M4 and M6.
+
+=====  =====================================  ======  ====================
+edge   interface                              pins    edge length per pin
+=====  =====================================  ======  ====================
+south  AXI4                                   1,240   about 0.22 um
+north  snapshot                               1,140   about 0.24 um
+west   drain, loop counters, core clock       820     about 0.22 um
+east   management link, scan, mgmt clock      169     about 1.07 um
+=====  =====================================  ======  ====================
+
+Keep-out
+~~~~~~~~
+
+The keep-out for the cluster's thermal sensor and droop detector is 24 x 24 um. It lies northeast of the centre, in the channel between engines 2 and 3, which is widened to about 40 um for it. That is where the swap workload puts the aligners and CRC trees and hence the hot spot, and the workload's power map must confirm it. The keep-out has a placement blockage and routing blockages on M1 to M8. Its centre, about (186, 125) um in the planning outline, is to be fixed from the first synthesis.
+
+Bumps
+~~~~~
+
+The package's bumps lie on a 45 um grid, VDD and VSS alternating in a checkerboard. The grid's origin puts one site at the keep-out's centre, and that site has no bump. Over the planning outline that is 6 x 4 sites, 23 of them with bumps. Each bump is a 20 um pad, and the IR analysis feeds it at every point where its M9 straps cross the pad.
+
+Figures
+-------
+
+These figures are to be fixed from the first synthesis and placement, and from the first simulation of the RTL where the table says so. Each replaces the planning value in the section named.
+
+==============================================  =====================  ========================================
+figure                                          section                value
+==============================================  =====================  ========================================
+cell count and cell area                        Floorplan              to be fixed from the first synthesis
+flop count                                      Floorplan              to be fixed from the first synthesis
+outline (width x height)                        Floorplan              to be fixed from the first synthesis
+keep-out centre and bump grid origin            Floorplan              to be fixed from the first synthesis
+SLVT share                                      Timing plan            to be fixed from the first synthesis
+WNS and TNS at SS, hold at FF                   Timing plan            to be fixed from the first placement
+insertion delay and skew at SS                  Timing plan            to be fixed from the first placement
+workload power                                  IR drop                to be fixed from the first placement
+IR drop per part of the grid                    IR drop                to be fixed from the first placement
+swap_cycles in the workload                     Swap cycles            to be fixed from the first simulation
+freeze and loop-counter latency                 Timing plan            to be fixed from the first simulation
+==============================================  =====================  ========================================
+
+RTL freeze
+----------
+
+The RTL freeze has not been declared yet. We declare it when the figures above come from the first synthesis and placement, the outline is computed from them and joins the locked limits as the goal on ``die_area_um2``, and every bench run passes or stands as a listed miss. After the freeze a change to the RTL or the scripts is made as an ECO, and a change to the architecture is reviewed again first.
