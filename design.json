@@ -30,16 +30,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_mgmt", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_mgmt",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_mgmt_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mgmt_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tongs_cse_tb",
     "files": [
       "model/tongs_model.sv",
       "tb/tongs_bench_pkg.sv",
+      "tb/tongs_runs_pkg.sv",
       "tb/tongs_axi_memory.sv",
       "tb/tongs_axi_checker.sv",
       "tb/tongs_snapshot_units.sv",
@@ -68,12 +87,27 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/tongs_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/tongs_cse_func.sdc", "constraints/tongs_cse_shift.sdc"]
+    "sdc": [
+      "constraints/tongs_cse_func.sdc",
+      "constraints/tongs_cse_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_swap_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Addressing the Challenges of Reset Verification in SoC Designs"]}
+  "goal": {
+    "figure": "bench_swap_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Addressing the Challenges of Reset Verification in SoC Designs"
+    ]
+  }
 }
