@@ -598,11 +598,16 @@ module stream_scheduler #(
   engine_t     fold_engine;
   logic [23:0] fold_length;
   logic        fold_active;
+  logic        engines_started;
 
   assign fold_last_segment = overlap ? 2'(NUM_ENGINES / 2 - 1) : 2'(NUM_ENGINES - 1);
   assign fold_engine = (overlap && fold_image) ? engine_t'(fold_segment + 2'(NUM_ENGINES / 2)) : engine_t'(fold_segment);
   assign fold_length = engine_used[fold_engine] ? engine_end[fold_engine] - engine_begin[fold_engine] : 24'd0;
   assign fold_active = (state == S_FIND) || (state == S_START) || (state == S_RUN) || (state == S_FINISH);
+
+  // An engine's done flag still holds the previous swap's until its segment starts, so no segment
+  // CRC is taken before the engines have been started.
+  assign engines_started = (state == S_RUN) || (state == S_FINISH);
 
   always_comb begin
     fold_lowest = 5'd0;
@@ -644,7 +649,7 @@ module stream_scheduler #(
           end
         end
         F_WAIT: begin
-          if (!fold_multiply && (!engine_used[fold_engine] || seg_done[fold_engine])) begin
+          if (!fold_multiply && engines_started && (!engine_used[fold_engine] || seg_done[fold_engine])) begin
             fold_acc <= fold_acc ^ (engine_used[fold_engine] ? seg_crc[fold_engine] : 32'd0);
             fold_factor <= PADDING_INVERSE[fold_padding];
             fold_multiply <= 1'b1;
