@@ -383,7 +383,7 @@ range bits        field
 [63:50]           0
 ================  ==========================================
 
-The semaphore shadow holds 32 slots of 16 words of 32 bits in two 256x32 macros. Even words are in ``u_ram0`` and odd words in ``u_ram1``, each at address slot * 8 + word / 2. A tenant's semaphores are the one snapshot word at unit 2, address 0, with semaphore w in bits [32w+31:32w]. No command reads or writes the shadow. It holds what the slot's last save read, and for a slot that was never saved its content is unspecified.
+The semaphore shadow holds 32 slots of 16 words of 32 bits in two 256x32 macros. Even words are in ``u_ram0`` and odd words in ``u_ram1``, each at address slot * 8 + word / 2. A tenant's semaphores are the one snapshot word at unit 2, address 0, with semaphore w in bits [32w+31:32w]. No command reads or writes the shadow. It holds what the slot's last save read. Next to it, one flag per slot records that the slot's semaphores were saved. A save sets the flag once the semaphore word is in the shadow, and a CTX_WRITE of row 7, a CLEAR and a core reset clear it. A restore of a slot whose flag is set writes the word from the shadow. A restore of a slot whose flag is clear, such as a slot made valid by a CTX_WRITE of row 7, does not read the shadow and writes all-zero semaphores, with every strobe set.
 
 A core reset clears the 32 slot valid bits but leaves the contents of both tables.
 

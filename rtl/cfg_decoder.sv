@@ -97,6 +97,8 @@ module cfg_decoder (
   logic         known;
   logic         length_ok;
   logic         slot_in_use;
+  logic         preempt_accept;
+  logic [3:0]   preempt_code;
   logic         enqueue;
   entry_t       enqueue_entry;
   logic         stall;
@@ -192,6 +194,32 @@ module cfg_decoder (
   assign length_ok = (opcode == OP_CTX_WRITE) ? (length == 3'd3) : (length == 3'd1);
   assign slot_in_use = swap_running & ((active_save & (slot_a == active_out_slot)) | (active_restore & (slot_a == active_in_slot)));
 
+  // PREEMPT CHECKS
+  // A save while frozen is refused: the snapshot flops still hold the counters of the last freeze,
+  // not those of the restored tenant that was held.
+  always_comb begin
+    preempt_accept = 1'b0;
+    preempt_code = ST_REFUSED;
+    if (busy || fetch_pending) begin
+      preempt_code = ST_BUSY;
+    end
+    else if (!save_flag && !restore_flag) begin
+      preempt_code = ST_REFUSED;
+    end
+    else if (restore_flag && !slot_valid[slot_b]) begin
+      preempt_code = ST_BAD_SLOT;
+    end
+    else if (save_flag && (!tenant_valid || frozen)) begin
+      preempt_code = ST_REFUSED;
+    end
+    else if (save_flag && restore_flag && slot_a == slot_b) begin
+      preempt_code = ST_REFUSED;
+    end
+    else begin
+      preempt_accept = 1'b1;
+    end
+  end
+
   // A PREEMPT waits until the previous completion status has left the link, because only one
   // completion is kept for replay.
   assign stall = queue_full | ((opcode == OP_PREEMPT) & (completion_ready | held_unconfirmed | replay_pending));
@@ -233,7 +261,7 @@ module cfg_decoder (
                 end
 
                 OP_PREEMPT: begin
-                  preempt_start <= ~busy & ~fetch_pending & (save_flag | restore_flag) & (~restore_flag | slot_valid[slot_b]) & (~save_flag | tenant_valid);
+                  preempt_start <= preempt_accept;
                 end
 
                 OP_RESUME: begin
@@ -311,19 +339,8 @@ module cfg_decoder (
           end
 
           OP_PREEMPT: begin
-            if (busy || fetch_pending) begin
-              enqueue_entry.code = ST_BUSY;
-            end
-            else if (!save_flag && !restore_flag) begin
-              enqueue_entry.code = ST_REFUSED;
-            end
-            else if (restore_flag && !slot_valid[slot_b]) begin
-              enqueue_entry.code = ST_BAD_SLOT;
-            end
-            else if (save_flag && !tenant_valid) begin
-              enqueue_entry.code = ST_REFUSED;
-            end
-            else begin
+            enqueue_entry.code = preempt_code;
+            if (preempt_accept) begin
               enqueue_entry.kind = KIND_COMPLETION;
             end
           end

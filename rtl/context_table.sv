@@ -37,7 +37,9 @@ module context_table (
   input  logic         mgmt_clear,
   input  logic [4:0]   mgmt_clear_slot,
 
-  output logic [31:0]  slot_valid
+  output logic [31:0]  slot_valid,
+  output logic         sem_discard,       // the semaphore shadow of the slot no longer applies
+  output logic [4:0]   sem_discard_slot
 );
 
   logic         lc_access;
@@ -196,6 +198,10 @@ module context_table (
       lc_word = lc_word | ({32{lc_select_b[k]}} & rdata0[32*k +: 32]) | ({32{lc_select_b[k+4]}} & rdata1[32*k +: 32]);
     end
   end
+
+  // SEMAPHORE SHADOW DISCARD
+  assign sem_discard = (mgmt_gnt & mgmt_write & (mgmt_row == 4'd7)) | mgmt_clear;
+  assign sem_discard_slot = mgmt_clear ? mgmt_clear_slot : mgmt_slot;
 
   // SLOT VALID BITS
   assign row_valid_set = write & (row == 4'd7);

@@ -107,7 +107,7 @@ module drain_sequencer (
   always_ff @(posedge clk) begin
     if (clear) begin
       phase <= DRAIN;
-      drain_step <= 3'd1;
+      drain_step <= 3'd0;
       req <= 5'b00001;
       drn_freeze <= 1'b0;
       freeze_pulse <= 1'b0;
@@ -137,10 +137,10 @@ module drain_sequencer (
         RUN, FROZEN: begin
           if (preempt_start) begin
             preempting <= 1'b1;
+            // Only a restore is accepted while frozen
             if (drn_freeze) begin
-              phase <= preempt_save ? SAVE : STREAM;
-              job_save <= preempt_save;
-              swap_start <= ~preempt_save;
+              phase <= STREAM;
+              swap_start <= 1'b1;
             end
             else begin
               phase <= DRAIN;
@@ -222,7 +222,7 @@ module drain_sequencer (
 
         COMPLETE: begin
           complete <= 1'b1;
-              preempting <= 1'b0;
+          preempting <= 1'b0;
           tenant_valid <= restore_semaphores;
           if (restore_semaphores) begin
             current_slot <= active_in_slot;

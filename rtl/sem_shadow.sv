@@ -8,6 +8,8 @@ module sem_shadow (
   input  logic [2:0]  pair,              // word pair, words 2*pair and 2*pair+1
   input  logic [31:0] write_even,
   input  logic [31:0] write_odd,
+  input  logic        discard,           // the slot was made valid by management or cleared
+  input  logic [4:0]  discard_slot,
   output logic        read_valid,        // three cycles after a read access
   output logic [31:0] read_even,
   output logic [31:0] read_odd
@@ -22,6 +24,29 @@ module sem_shadow (
   logic [31:0] rdata_odd;
   logic        read_a;
   logic        read_b;
+  logic [31:0] saved;                    // semaphores stored by a save, one flag per slot
+  logic        saved_read;
+  logic        saved_a;
+  logic        saved_b;
+
+  // SAVED FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saved <= 32'd0;
+    end
+    else begin
+      if (access && write && pair == 3'd7) begin
+        saved[slot] <= 1'b1;
+      end
+      if (discard) begin
+        saved[discard_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // A read of a slot without saved semaphores leaves the macros idle and returns zeros, as the
+  // macros hold nothing defined for it.
+  assign saved_read = access & ~write & saved[slot];
 
   // MACRO INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -30,7 +55,7 @@ module sem_shadow (
       ram_we <= 1'b0;
     end
     else begin
-      ram_ce <= access;
+      ram_ce <= (access & write) | saved_read;
       ram_we <= access & write;
     end
   end
@@ -66,17 +91,21 @@ module sem_shadow (
       read_a <= 1'b0;
       read_b <= 1'b0;
       read_valid <= 1'b0;
+      saved_a <= 1'b0;
+      saved_b <= 1'b0;
     end
     else begin
       read_a <= access & ~write;
       read_b <= read_a;
       read_valid <= read_b;
+      saved_a <= saved_read;
+      saved_b <= saved_a;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_even <= rdata_even;
-    read_odd <= rdata_odd;
+    read_even <= saved_b ? rdata_even : 32'd0;
+    read_odd <= saved_b ? rdata_odd : 32'd0;
   end
 
 endmodule

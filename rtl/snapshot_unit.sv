@@ -144,13 +144,18 @@ module snapshot_unit (
 
   clock_gate u_rsp_gate (
     .clk         (clk),
-    .enable      (lc_valid_b),
+    .enable      (lc_valid_b | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (rsp_clk)
   );
 
   always_ff @(posedge rsp_clk) begin
-    drn_lc_rsp_data <= lc_word;
+    if (!rst_n) begin
+      drn_lc_rsp_data <= 32'd0;
+    end
+    else begin
+      drn_lc_rsp_data <= lc_word;
+    end
   end
 
   // JOB SEQUENCE

@@ -431,6 +431,8 @@ module tongs_cse
   logic [31:0]  sem_write_odd;
   logic [31:0]  sem_read_even;
   logic [31:0]  sem_read_odd;
+  logic         sem_discard;
+  logic [4:0]   sem_discard_slot;
   logic         su_rd_valid;
   logic         su_rd_ready;
   logic [1:0]   su_rd_unit;
@@ -532,7 +534,9 @@ module tongs_cse
     .mgmt_rd_valid   (mgmt_rd_valid),
     .mgmt_clear      (mgmt_clear),
     .mgmt_clear_slot (mgmt_clear_slot),
-    .slot_valid      (slot_valid)
+    .slot_valid      (slot_valid),
+    .sem_discard     (sem_discard),
+    .sem_discard_slot (sem_discard_slot)
   );
 
   sem_shadow u_sem (
@@ -544,6 +548,8 @@ module tongs_cse
     .pair       (sem_pair),
     .write_even (sem_write_even),
     .write_odd  (sem_write_odd),
+    .discard    (sem_discard),
+    .discard_slot (sem_discard_slot),
     .read_valid (sem_read_valid),
     .read_even  (sem_read_even),
     .read_odd   (sem_read_odd)
