@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=link_reset",
       "+test=control",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=axi_error"
     ]
   },
   "spec": "doc/plan.rst",

@@ -347,13 +347,18 @@ package tongs_model;
 
   // COMMAND OUTCOMES
   function automatic logic [3:0] preempt_outcome(bit swap_running, bit counters_pending, bit save, bit restore,
-                                                 bit tenant_valid, bit in_slot_valid, bit crc_matches);
+                                                 bit tenant_valid, bit frozen, bit same_slot, bit in_slot_valid,
+                                                 bit crc_matches);
     if (swap_running || counters_pending)
       return ST_BUSY;
-    if (save && !tenant_valid)
+    if (!save && !restore)
       return ST_REFUSED;
     if (restore && !in_slot_valid)
       return ST_BAD_SLOT;
+    if (save && (!tenant_valid || frozen))
+      return ST_REFUSED;
+    if (save && restore && same_slot)
+      return ST_REFUSED;
     if (restore && !crc_matches)
       return ST_CRC_ERROR;
     return ST_SWAP_DONE;

@@ -168,6 +168,7 @@ module tongs_axi_checker (
       if (awvalid && awready) begin
         burst_t burst;
         check_burst("AW", awaddr, awlen, 1);
+        axi_bursts_checked++;
         burst.word = awaddr >> 6;
         burst.beats = awlen + 1;
         write_bursts.push_back(burst);
@@ -195,6 +196,7 @@ module tongs_axi_checker (
       // READS
       if (arvalid && arready) begin
         check_burst("AR", araddr, arlen, 0);
+        axi_bursts_checked++;
         for (int i = 0; i <= arlen; i++) begin
           automatic longint unsigned word = (araddr >> 6) + i;
           if (!read_words.exists(word))
@@ -206,7 +208,7 @@ module tongs_axi_checker (
         read_beats_open += arlen + 1;
         stream_cycle(cycle, 0);
       end
-      if (rvalid && !rready && expect_rready_high)
+      if (rvalid && !rready)
         fail("R", "rready low while a read beat waits");
       if (rvalid && rready) begin
         read_beats_open--;

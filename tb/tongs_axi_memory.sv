@@ -67,7 +67,7 @@ module tongs_axi_memory (
       end
       begin
         burst_t done = write_bursts.pop_front();
-        done.due = cycle + 1 + random_below(axi_write_response_delay);
+        done.due = cycle + 1 + axi_write_response_base + random_below(axi_write_response_delay);
         responses.push_back(done);
       end
     end
@@ -147,6 +147,13 @@ module tongs_axi_memory (
         bvalid <= 1'b1;
         bid <= responses[0].id;
         bresp <= 2'b00;
+        if (b_error_countdown > 0) begin
+          b_error_countdown--;
+          if (b_error_countdown == 0) begin
+            bresp <= 2'b10;
+            note("the memory answers a write burst with SLVERR");
+          end
+        end
       end
 
       // READ DATA
@@ -171,6 +178,13 @@ module tongs_axi_memory (
           rdata <= memory_read(current_read.word + read_beat);
           rresp <= 2'b00;
           rlast <= read_beat == current_read.beats - 1;
+          if (r_error_countdown > 0) begin
+            r_error_countdown--;
+            if (r_error_countdown == 0) begin
+              rresp <= 2'b10;
+              note("the memory answers a read beat with SLVERR");
+            end
+          end
         end else begin
           rvalid <= 1'b0;
           rlast <= 1'b0;

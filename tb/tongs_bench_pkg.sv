@@ -57,7 +57,9 @@ package tongs_bench_pkg;
   int axi_ready_percent = 100;
   int axi_response_gap_percent = '0;
   int axi_write_response_delay = 3;
-  bit expect_rready_high = 1;
+  int axi_write_response_base = '0;             // cycles every B waits before its random delay
+  int b_error_countdown = '0;                   // the Nth write response from now is SLVERR, 0 for none
+  int r_error_countdown = '0;                   // the Nth read beat from now is SLVERR, 0 for none
   int snp_latency[3] = '{2, 2, 2};
   int snp_latency_spread = '0;
   int snp_ready_percent = 100;
@@ -236,7 +238,7 @@ package tongs_bench_pkg;
   loop_state_t slot_loop[32];            // rows 0-5 as the bench expects them
   bit slot_loop_known[32] = '{default: '0};
   logic [511:0] slot_semaphores[32] = '{default: '0};
-  bit slot_semaphores_known[32] = '{default: '0};
+  bit slot_semaphores_known[32] = '{default: '1};
   int current_slot = -1;                   // slot whose counters the units fetch
   int release_slot = -1;                   // tenant that the next release starts
   loop_state_t frozen_counters = '{default: '0};            // drn_lc inputs when freeze rose
@@ -245,6 +247,16 @@ package tongs_bench_pkg;
   int counters_fetched = '0;                    // after the last release
   bit fetch_expected = '0;
   int fetch_rounds = '0;
+  int counter_responses_checked = '0;
+  int freeze_latencies_checked = '0;
+  int axi_bursts_checked = '0;
+  int snapshot_transfers_checked = '0;
+
+  // A row 7 write, a CLEAR and a core reset clear the saved flag, and a restore then writes zero semaphores.
+  function automatic void forget_semaphores(int slot);
+    slot_semaphores[slot] = '0;
+    slot_semaphores_known[slot] = 1;
+  endfunction
 
   // MANAGEMENT LINK
   typedef struct {
@@ -262,7 +274,7 @@ package tongs_bench_pkg;
 
   flit_t send_queue[$];
   packet_t received_packets[$];
-  int partner_credits = LINK_CREDITS;
+  int partner_credits = '0;
   int flits_sent = '0;
   int packets_cut = '0;
 

@@ -145,7 +145,7 @@ module tongs_cse_tb;
     .dma_st_req(drn_dma_st_req), .dma_st_ack(drn_dma_st_ack), .freeze(drn_freeze),
     .lc_mtx(drn_lc_mtx), .lc_vec(drn_lc_vec), .lc_dma(drn_lc_dma),
     .lc_req_valid(drn_lc_req_valid), .lc_req_unit(drn_lc_req_unit), .lc_req_index(drn_lc_req_index),
-    .lc_rsp_valid(drn_lc_rsp_valid), .lc_rsp_data(drn_lc_rsp_data)
+    .lc_rsp_valid(drn_lc_rsp_valid), .lc_rsp_data(drn_lc_rsp_data), .port_ready(axi_rready && snp_rd_rsp_ready)
   );
 
   tongs_link_partner u_partner (
@@ -230,7 +230,7 @@ module tongs_cse_tb;
     int seed;
     realtime limit_ns;
     seed = 1;
-    limit_ns = 200000.0;
+    limit_ns = 40000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);

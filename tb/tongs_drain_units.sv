@@ -19,7 +19,8 @@ module tongs_drain_units (
   output logic [1:0]   lc_req_unit,
   output logic [2:0]   lc_req_index,
   input  logic         lc_rsp_valid,
-  input  logic [31:0]  lc_rsp_data
+  input  logic [31:0]  lc_rsp_data,
+  input  logic         port_ready             // axi_rready and snp_rd_rsp_ready
 );
   import tongs_model::*;
   import tongs_bench_pkg::*;
@@ -28,7 +29,7 @@ module tongs_drain_units (
     longint cycle;
     int unit;
     int index;
-    bit checked;
+    int slot;                              // slot whose counter is expected, -1 when unknown
   } request_t;
 
   logic [4:0] req_now;
@@ -44,6 +45,8 @@ module tongs_drain_units (
   bit fetching = '0;
   bit probe_after_reset = '0;
   bit drain_after_reset = '0;
+  bit port_seen_open = '0;
+  int edges_after_reset = '0;
   int st_ack_cycles = '0;
   longint cycle = '0;
 
@@ -105,6 +108,8 @@ module tongs_drain_units (
     lc_req_valid <= 1'b0;
     probe_after_reset = probe_counter_after_reset;
     drain_after_reset = 1;
+    port_seen_open = 0;
+    edges_after_reset = 0;
   end
 
   always @(posedge clk) begin
@@ -122,24 +127,31 @@ module tongs_drain_units (
       end
     end
 
-    if (!rst_n) begin
-      lc_req_valid <= 1'b0;
+    // Requests while the core is in reset and in the first cycles after it get no answer.
+    if (!rst_n || edges_after_reset < 2) begin
+      lc_req_valid <= probe_after_reset && chance(70);
+      lc_req_unit <= random_below(3);
+      lc_req_index <= random_below(8);
+      if (rst_n)
+        edges_after_reset++;
     end else begin
+      if (port_ready === 1'b1)
+        port_seen_open = 1;
 
       // RESTORE PORT
       lc_req_valid <= 1'b0;
-      if (probe_after_reset) begin
+      if (probe_after_reset && port_seen_open) begin
         request_t request;
         probe_after_reset = 0;
         lc_req_valid <= 1'b1;
         lc_req_unit <= 2'd0;
-        lc_req_index <= 3'd0;
+        lc_req_index <= 3'd1;
         request.cycle = cycle;
         request.unit = 0;
-        request.index = 0;
-        request.checked = 0;
+        request.index = 1;
+        request.slot = slot_loop_known[0] ? 0 : -1;
         in_flight.push_back(request);
-        note("loop-counter request in the first cycle after the core reset");
+        note("loop-counter request in the first cycle after the core port reopened");
       end else if (fetching && fetch_order.size() > 0) begin
         if (fetch_wait > 0) begin
           fetch_wait--;
@@ -149,7 +161,7 @@ module tongs_drain_units (
           request.unit = pick == 100 ? 3 : pick / 8;
           request.index = pick == 100 ? 5 : pick % 8;
           request.cycle = cycle;
-          request.checked = current_slot >= 0 && slot_loop_known[current_slot] || pick == 100;
+          request.slot = fetching && current_slot >= 0 && slot_loop_known[current_slot] ? current_slot : -1;
           lc_req_valid <= 1'b1;
           lc_req_unit <= request.unit;
           lc_req_index <= request.index;
@@ -169,12 +181,13 @@ module tongs_drain_units (
           if (request.unit == 3) begin
             if (lc_rsp_data !== 32'h0)
               fail("drn_lc", $sformatf("unit 3 returned %h, not 0", lc_rsp_data));
-          end else if (request.checked && fetching) begin
-            automatic logic [31:0] expected = loop_word(slot_loop[current_slot], request.unit, request.index);
+          end else if (request.slot >= 0) begin
+            automatic logic [31:0] expected = loop_word(slot_loop[request.slot], request.unit, request.index);
             if (lc_rsp_data !== expected)
               fail("drn_lc", $sformatf("counter %0d of unit %0d of slot %0d is %h, expected %h", request.index,
-                                       request.unit, current_slot, lc_rsp_data, expected));
+                                       request.unit, request.slot, lc_rsp_data, expected));
           end
+          counter_responses_checked++;
           if (fetching && request.unit < 3) begin
             counters[request.unit * 8 + request.index] <= lc_rsp_data;
             counters_fetched++;
@@ -228,6 +241,7 @@ module tongs_drain_units (
         // CAPTURE AND RELEASE
         if (freeze && !freeze_before) begin
           frozen_counters = counters;
+          freeze_latencies_checked++;
           freeze_count++;
           drain_after_reset = 0;
         end

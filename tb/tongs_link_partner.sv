@@ -55,7 +55,7 @@ module tongs_link_partner (
     if (!rst_n) begin
       rx_valid <= 1'b0;
       tx_credit <= 1'b0;
-      partner_credits = LINK_CREDITS;
+      partner_credits = 0;
       owed = 0;
       gap_loaded = 0;
 

@@ -21,6 +21,7 @@ package tongs_runs_pkg;
     logic [3:0] code;                      // the expected code; fields are judged only when it comes
     logic [15:0] codes;
     bit optional;
+    bit may_be_passed;                     // an accepted PREEMPT, answered when its swap ends
     int core_epoch;
     bit check_state;
     bit frozen;
@@ -40,6 +41,8 @@ package tongs_runs_pkg;
     bit save;
     bit restore;
     bit hold;
+    bit write_error;                       // the memory answers one B with SLVERR
+    bit read_error;                        // the memory answers one R beat with SLVERR
     int tag;
     logic [3:0] code;
     bit planned;
@@ -63,8 +66,9 @@ package tongs_runs_pkg;
     static int seen_epoch = '0;
     static bit core_flag_pending = '0;
     static int next_tag = 16;
-    static int answer_timeout = 40000;
+    static int answer_timeout = 8000;
     static int release_query_tag = '0;
+    static bit trace_status = $test$plusargs("trace_status");
 
     static function expect_t expectation(string what, logic [3:0] code, int flits = 2);
       expect_t e;
@@ -73,6 +77,7 @@ package tongs_runs_pkg;
       e.code = code;
       e.codes = 16'h1 << code;
       e.optional = 0;
+      e.may_be_passed = 0;
       e.core_epoch = core_resets;
       e.check_state = 0;
       e.frozen = 0;
@@ -109,6 +114,8 @@ package tongs_runs_pkg;
         fail("status", $sformatf("LINK_RST set with no mgmt reset before it: %s", describe(packet)));
       end
 
+      if (trace_status)
+        $display("TRACE at %0.3f ns status %s", $realtime, describe(packet));
       foreach (awaited[i])
         if (index < 0 && awaited[i].tag == tag)
           index = i;
@@ -123,13 +130,22 @@ package tongs_runs_pkg;
         fail("status", $sformatf("status that no command awaits: %s", describe(packet)));
         return;
       end
-      for (int i = 0; i < index; i++) begin
-        expect_t skipped = awaited.pop_front();
-        if (!skipped.optional)
-          fail("status", $sformatf("no status for tag %0d (%s) before tag %0d", skipped.tag, skipped.what, tag));
-        lost[skipped.tag] = 1;
+      begin
+        expect_t passed[$];
+        for (int i = 0; i < index; i++) begin
+          expect_t skipped = awaited.pop_front();
+          if (skipped.may_be_passed && !skipped.optional) begin
+            passed.push_back(skipped);
+            continue;
+          end
+          if (!skipped.optional)
+            fail("status", $sformatf("no status for tag %0d (%s) before tag %0d", skipped.tag, skipped.what, tag));
+          lost[skipped.tag] = 1;
+        end
+        e = awaited.pop_front();
+        while (passed.size() > 0)
+          awaited.push_front(passed.pop_back());
       end
-      e = awaited.pop_front();
 
       // CORE RESET FLAG
       if (core_flag_pending) begin
@@ -184,6 +200,8 @@ package tongs_runs_pkg;
       lost.delete(tag);
       delivered.delete(tag);
       awaited.push_back(e);
+      if (trace_status)
+        $display("TRACE at %0.3f ns command tag %0d: %s", $realtime, tag, e.what);
       send_packet(words, gap);
     endtask
 
@@ -226,6 +244,8 @@ package tongs_runs_pkg;
       words.push_back(bits[63:0]);
       words.push_back(bits[127:64]);
       command(words, e, tag);
+      if (row == 7)
+        forget_semaphores(slot);
     endtask
 
     static task read_row(input int slot, input int row, input logic [127:0] bits, output int tag);
@@ -331,6 +351,17 @@ package tongs_runs_pkg;
       expect_done(tag);
     endtask
 
+    static task check_all_rows(input int slot);
+      int tag;
+      for (int row = 0; row < 6; row++)
+        read_row(slot, row, loop_row(slot_loop[slot], row), tag);
+      read_row(slot, 6, descriptor_row(slot_base[slot], slot_ranges[slot].size()), tag);
+      read_row(slot, 7, crc_row(slot_crc[slot], slot_length[slot]), tag);
+      for (int row = 8; row < 16; row++)
+        read_row(slot, row, ranges_row(slot_ranges[slot], row), tag);
+      expect_done(tag);
+    endtask
+
     // The running tenant changes some of its data and its semaphores.
     static task tenant_works(input int slot);
       range_list_t ranges = slot_ranges[slot];
@@ -395,15 +426,15 @@ package tongs_runs_pkg;
       logic [63:0] words[$];
       expect_t e;
       bit crc_ok = !s.restore || slot_crc_good[s.in_slot];
-      s.code = preempt_outcome(0, fetch_expected, s.save, s.restore, tenant_valid, slot_valid[s.in_slot], crc_ok);
+      s.code = preempt_outcome(0, fetch_expected, s.save, s.restore, tenant_valid, frozen, s.out_slot == s.in_slot,
+                               slot_valid[s.in_slot], crc_ok);
       s.planned = s.code inside {ST_SWAP_DONE, ST_CRC_ERROR};
+      if (s.planned && (s.write_error || s.read_error))
+        s.code = ST_AXI_ERROR;
       e = expectation($sformatf("PREEMPT %0d->%0d save %0d restore %0d", s.out_slot, s.in_slot, s.save, s.restore),
                       s.code);
       e.codes = e.codes | also;
 
-      // The order of the two refusals is free.
-      if (s.code == ST_REFUSED && s.restore && !slot_valid[s.in_slot])
-        e.codes = e.codes | (16'h1 << ST_BAD_SLOT);
       e.optional = optional;
       if (s.planned) begin
         if (s.save)
@@ -427,6 +458,14 @@ package tongs_runs_pkg;
           e.check_crc = 1;
           e.crc = crc32(s.incoming);
         end
+        if (s.code == ST_AXI_ERROR) begin
+          e.check_crc = 1;
+          e.crc = '0;
+        end
+        e.may_be_passed = 1;
+        e.check_state = 1;
+        e.frozen = !(s.code == ST_SWAP_DONE && s.restore && !s.hold);
+        e.tenant = s.code == ST_SWAP_DONE && s.restore;
         if (s.code == ST_SWAP_DONE && s.restore) begin
           e.check_slot = 1;
           e.slot = s.in_slot;
@@ -450,7 +489,7 @@ package tongs_runs_pkg;
       if (code != s.code && s.restore && s.planned)
         note($sformatf("the model's CRC of the incoming image is %h, the block reports %h", crc32(s.incoming),
                        packet.word[1][31:0]));
-      if (!(code inside {ST_SWAP_DONE, ST_CRC_ERROR})) begin
+      if (!(code inside {ST_SWAP_DONE, ST_CRC_ERROR, ST_AXI_ERROR})) begin
         if (swap_expected && (write_written.size() > 0 || restore_written.size() > 0 || read_seen.size() > 0))
           fail("swap", $sformatf("a PREEMPT answered %0d moved data", code));
         swap_expected = 0;
@@ -473,7 +512,7 @@ package tongs_runs_pkg;
           break;
         end
       foreach (restore_masks[k])
-        if (!restore_written.exists(k) || restore_written[k] != restore_masks[k]) begin
+        if (code != ST_AXI_ERROR && (!restore_written.exists(k) || restore_written[k] != restore_masks[k])) begin
           fail("snp_wr", $sformatf("restore bytes of unit %0d word 0x%0h never written", k >> 18, k & 18'h3FFFF));
           break;
         end
@@ -484,7 +523,9 @@ package tongs_runs_pkg;
         end
 
       // CONTENTS
-      compare_words(unit_words, expected_unit_words, 0, "units");
+      // After an AXI error the units' contents are not specified; the save's bursts are all still written.
+      if (code != ST_AXI_ERROR)
+        compare_words(unit_words, expected_unit_words, 0, "units");
       compare_words(memory_words, expected_memory_words, 1, "memory");
 
       // SEMAPHORES AND LOOP STATE
@@ -495,15 +536,23 @@ package tongs_runs_pkg;
         slot_semaphores_known[s.out_slot] = 1;
         slot_loop[s.out_slot] = frozen_counters;
         slot_loop_known[s.out_slot] = 1;
-        slot_crc[s.out_slot] = crc32(s.outgoing);
-        slot_crc_good[s.out_slot] = 1;
-        slot_length[s.out_slot] = s.outgoing.size();
-        slot_valid[s.out_slot] = 1;
+        if (s.write_error) begin
+          slot_valid[s.out_slot] = 0;
+        end else begin
+          slot_crc[s.out_slot] = crc32(s.outgoing);
+          slot_crc_good[s.out_slot] = 1;
+          slot_length[s.out_slot] = s.outgoing.size();
+          slot_valid[s.out_slot] = 1;
+        end
       end
       if (code == ST_SWAP_DONE && s.restore && semaphore_writes != 1)
         fail("swap", $sformatf("%0d semaphore write-backs, expected one", semaphore_writes));
-      if (code == ST_CRC_ERROR && semaphore_writes != 0)
-        fail("swap", "semaphores written back after a CRC mismatch");
+      if (code inside {ST_CRC_ERROR, ST_AXI_ERROR} && semaphore_writes != 0)
+        fail("swap", $sformatf("semaphores written back after a swap that ended with code %0d", code));
+      if ((s.write_error && b_error_countdown != 0) || (s.read_error && r_error_countdown != 0))
+        fail("bench", "the swap ended before the memory could answer with its error");
+      b_error_countdown = 0;
+      r_error_countdown = 0;
 
       // CONTROL STATE
       if (code == ST_SWAP_DONE && s.restore) begin
@@ -523,6 +572,11 @@ package tongs_runs_pkg;
         $display("INFO swap %0d->%0d (save %0d bytes, restore %0d bytes): swap_cycles %0d", s.out_slot, s.in_slot,
                  swap_save_length, swap_restore_length, cycles);
         if (measure) begin
+          $display("INFO W beats %0d from cycle %0.0f to %0.0f, R beats %0d from cycle %0.0f to %0.0f", write_beats,
+                   (first_write_beat_time - first_stream_time) / core_period,
+                   (last_write_beat_time - first_stream_time) / core_period, read_beats,
+                   (first_read_beat_time - first_stream_time) / core_period,
+                   (last_read_beat_time - first_stream_time) / core_period);
           $display("FIGURE swap_cycles %0d", cycles);
           if (cycles > limit)
             fail("throughput", $sformatf("swap_cycles %0d exceeds %0d", cycles, limit));
@@ -531,13 +585,18 @@ package tongs_runs_pkg;
     endtask
 
     static task swap(input int out_slot, input int in_slot, input bit save, input bit restore, input bit hold = 0,
-                        input bit measure = 0, input int limit = SWAP_CYCLES_LIMIT);
+                        input bit measure = 0, input int limit = SWAP_CYCLES_LIMIT, input int write_error_at = 0,
+                        input int read_error_at = 0);
       swap_t s;
       s.out_slot = out_slot;
       s.in_slot = in_slot;
       s.save = save;
       s.restore = restore;
       s.hold = hold;
+      s.write_error = write_error_at > 0;
+      s.read_error = read_error_at > 0;
+      b_error_countdown = write_error_at;
+      r_error_countdown = read_error_at;
       start_swap(s);
       finish_swap(s, measure, limit);
       if (s.code == ST_SWAP_DONE && restore && !hold)
@@ -563,11 +622,34 @@ package tongs_runs_pkg;
       release_slot = -1;
       tenant_valid = 0;
       frozen = 1;
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < 32; i++) begin
         slot_valid[i] = 0;
+        forget_semaphores(i);
+      end
     endtask
 
-    // With query_at_release the partner sends a QUERY in the first cycle after the release.
+    // The partner spends all its credits while the link sees the core in reset, so the first command after it
+    // leaves as soon as the first credit comes back, in the first cycle the link sees the core out of reset.
+    static task core_reset_link_drained(input int cycles, input real phase);
+      int tag;
+      fork
+        core_reset(cycles, phase);
+      join_none
+      @(core_edge);
+      while (rst_core_level !== 1'b0)
+        @(core_edge);
+      repeat (8) @(mgmt_edge);
+      for (int i = 0; i < LINK_CREDITS; i++)
+        query(0, 1, tag);
+      while (partner_credits > 0 && rst_core_level === 1'b0)
+        @(mgmt_edge);
+      if (partner_credits > 0 || send_queue.size() > 0)
+        fail("bench", $sformatf("the partner still held %0d credits at the end of the core reset", partner_credits));
+      while (!core_checks_on)
+        @(core_edge);
+    endtask
+
+    // With query_at_release the partner sends a QUERY as soon as the block has granted it a credit.
     static task mgmt_reset(input int cycles, input real phase = 0.43, input bit query_at_release = 0);
       @(mgmt_edge);
       #(mgmt_period * phase);
@@ -613,6 +695,7 @@ package tongs_runs_pkg;
       tenant_valid = 0;
       frozen = 1;
       wait_freeze(1);
+      wait_partner_credits(200);
       query_now();
     endtask
 
@@ -673,6 +756,12 @@ package tongs_runs_pkg;
           r.push_back(span(UNIT_ACCUMULATOR, 24'h000000, 24'h1000));
           r.push_back(span(UNIT_SCRATCHPAD, 24'h008000, 24'h1000));
         end
+        12: begin
+          for (int i = 0; i < 8; i++)
+            r.push_back(span(UNIT_ACCUMULATOR, 24'h000100 + i * 24'h407, 24'h100 + i * 37));
+          for (int i = 0; i < 8; i++)
+            r.push_back(span(UNIT_SCRATCHPAD, 24'h002000 + i * 24'h50D, 24'h0C0 + i * 53));
+        end
         default: begin
           r.push_back(span(UNIT_ACCUMULATOR, 24'h000000, 24'h1000));
           r.push_back(span(UNIT_SCRATCHPAD, 24'h008000, 24'h0800));
@@ -716,7 +805,6 @@ package tongs_runs_pkg;
       axi_response_gap_percent = 20;
       snp_ready_percent = 60;
       snp_response_gap_percent = 20;
-      expect_rready_high = 0;
       rx_gap_percent = 20;
       begin_run();
       setup_slot(1, layout(6), BASE_A, 21);
@@ -781,6 +869,7 @@ package tongs_runs_pkg;
       setup_slot(3, layout(6), BASE_A, 61);
       setup_slot(9, layout(7), BASE_B, 62);
       setup_slot(12, layout(10), BASE_C, 63);
+      setup_slot(0, layout(9), BASE_D, 60);
       swap(3, 3, 0, 1);
       tenant_works(3);
       s.out_slot = 3;
@@ -799,11 +888,11 @@ package tongs_runs_pkg;
                      w_bursts_done - b_received, r_beats_open));
       stale_response_after_reset = 1;
       probe_counter_after_reset = 1;
-      core_reset(24, 0.61);
+      core_reset_link_drained(60, 0.61);
       stale_response_after_reset = 0;
 
       // New swap at once: slot 12 made valid again and restored.
-      write_row(12, 7, crc_row(slot_crc[12], slot_length[12]), tag, 1);
+      write_row(12, 7, crc_row(slot_crc[12], slot_length[12]), tag);
       slot_valid[12] = 1;
       s.out_slot = 12;
       s.in_slot = 12;
@@ -987,6 +1076,7 @@ package tongs_runs_pkg;
       setup_slot(2, layout(11), BASE_B, 82);
       setup_slot(5, layout(9), BASE_C, 83, 1);
       setup_slot(6, layout(8), BASE_D, 84);
+      setup_slot(0, layout(9), BASE_D + 40'h10000, 80);
 
       // REFUSALS WITH NO TENANT
       simple_command(OP_RESUME, 0, 16'h1 << ST_REFUSED, "RESUME with no tenant", tag);
@@ -1008,6 +1098,16 @@ package tongs_runs_pkg;
       // HELD RESTORE AND RESUME
       swap(1, 1, 0, 1, 1);
       query_now();
+      begin
+        swap_t refused;
+        refused.out_slot = 1;
+        refused.in_slot = 2;
+        refused.save = 1;
+        refused.restore = 1;
+        refused.hold = 0;
+        start_swap(refused);
+        finish_swap(refused);
+      end
       release_slot = 1;
       simple_command(OP_RESUME, 0, 16'h1 << ST_OK, "RESUME of a held tenant", tag);
       expect_done(tag);
@@ -1016,15 +1116,32 @@ package tongs_runs_pkg;
       repeat (2) @(core_edge);
       wait_fetch();
       simple_command(OP_RESUME, 0, 16'h1 << ST_REFUSED, "RESUME while running", tag);
+      begin
+        swap_t refused;
+        refused.out_slot = 1;
+        refused.in_slot = 1;
+        refused.save = 1;
+        refused.restore = 1;
+        refused.hold = 0;
+        start_swap(refused);
+        finish_swap(refused);
+        refused.in_slot = 2;
+        refused.save = 0;
+        refused.restore = 0;
+        start_swap(refused);
+        finish_swap(refused);
+      end
       query_now();
 
       // COMMANDS DURING A SWAP
+      // Write responses are held back, so the swap outlasts the commands sent during it.
       tenant_works(1);
       s.out_slot = 1;
       s.in_slot = 2;
       s.save = 1;
       s.restore = 1;
       s.hold = 0;
+      axi_write_response_base = 900;
       start_swap(s);
       simple_command(OP_CLEAR, 2, 16'h1 << ST_BUSY, "CLEAR of the incoming slot during the swap", tag);
       simple_command(OP_CLEAR, 1, 16'h1 << ST_BUSY, "CLEAR of the outgoing slot during the swap", tag);
@@ -1043,7 +1160,9 @@ package tongs_runs_pkg;
       simple_command(OP_QUERY, 0, 16'h1 << ST_OK, "QUERY during the swap", tag);
       simple_command(OP_CLEAR, 6, 16'h1 << ST_OK, "CLEAR of an idle slot during the swap", tag);
       slot_valid[6] = 0;
+      forget_semaphores(6);
       finish_swap(s);
+      axi_write_response_base = 0;
       wait_fetch();
       expect_done(tag);
       query_now();
@@ -1111,14 +1230,16 @@ package tongs_runs_pkg;
       simple_command(OP_CLEAR, 2, 16'h1 << ST_OK, "CLEAR of slot 2", tag);
       expect_done(tag);
       slot_valid[2] = 0;
+      forget_semaphores(2);
       swap(1, 2, 1, 1);
       query_now();
 
       // FIRST CYCLE AFTER EACH RESET
       stale_response_after_reset = 1;
       probe_counter_after_reset = 1;
-      core_reset(10, 0.81);
+      core_reset_link_drained(60, 0.81);
       stale_response_after_reset = 0;
+      query(0, 0, tag);
       wait_freeze(1);
       query_now();
       mgmt_reset(6, 0.12, 1);
@@ -1185,6 +1306,57 @@ package tongs_runs_pkg;
       query_now();
     endtask
 
+    // Write and read responses with SLVERR, and an AXI error against a CRC mismatch.
+    static task test_axi_error();
+      int tag;
+      begin_run();
+      setup_slot(1, layout(10), BASE_A, 101);
+      setup_slot(2, layout(11), BASE_B, 102);
+      setup_slot(3, layout(12), BASE_C, 103);
+      setup_slot(4, layout(9), BASE_D, 104, 1);
+      check_all_rows(3);
+      swap(1, 1, 0, 1);
+
+      // READ RESPONSE ERRORS
+      swap(2, 2, 0, 1, 0, 0, SWAP_CYCLES_LIMIT, 0, 9);
+      query_now();
+      swap(2, 2, 0, 1);
+      tenant_works(2);
+      swap(2, 3, 1, 1, 0, 0, SWAP_CYCLES_LIMIT, 0, 30);
+      query_now();
+      check_slot_rows(2);
+
+      // AXI ERROR BEFORE A CRC MISMATCH
+      swap(2, 4, 0, 1, 0, 0, SWAP_CYCLES_LIMIT, 0, 2);
+      query_now();
+
+      // RECOVERY
+      refresh_crc_row(2);
+      swap(2, 2, 0, 1);
+      tenant_works(2);
+      swap(2, 3, 1, 1);
+      check_all_rows(2);
+
+      // WRITE RESPONSE ERROR
+      tenant_works(3);
+      swap(3, 1, 1, 1, 0, 0, SWAP_CYCLES_LIMIT, 5, 0);
+      query_now();
+      simple_command(OP_RESUME, 0, 16'h1 << ST_REFUSED, "RESUME after a write error", tag);
+      begin
+        swap_t refused;
+        refused.out_slot = 3;
+        refused.in_slot = 3;
+        refused.save = 0;
+        refused.restore = 1;
+        refused.hold = 0;
+        start_swap(refused);
+        finish_swap(refused);
+      end
+      read_row(3, 0, loop_row(slot_loop[3], 0), tag);
+      expect_done(tag);
+      query_now();
+    endtask
+
     static task run(string name);
       case (name)
         "workload": test_workload();
@@ -1197,12 +1369,23 @@ package tongs_runs_pkg;
         "link_reset": test_link_reset();
         "control": test_control();
         "back_to_back": test_back_to_back();
+        "axi_error": test_axi_error();
         default: fail("bench", $sformatf("unknown run %s", name));
       endcase
       repeat (50) @(mgmt_edge);
       foreach (awaited[i])
         if (!awaited[i].optional)
           fail("status", $sformatf("no status for tag %0d (%s)", awaited[i].tag, awaited[i].what));
+
+      // Every run must have exercised both latency checks and both protocol checkers.
+      if (freeze_latencies_checked == 0 || counter_responses_checked == 0)
+        fail("bench", $sformatf("%0d freezes and %0d loop-counter responses timed", freeze_latencies_checked,
+                                counter_responses_checked));
+      if (axi_bursts_checked == 0 || snapshot_transfers_checked == 0)
+        fail("bench", $sformatf("%0d AXI bursts and %0d snapshot transfers checked", axi_bursts_checked,
+                                snapshot_transfers_checked));
+      $display("INFO checked %0d freezes, %0d loop-counter responses, %0d AXI bursts, %0d snapshot transfers",
+               freeze_latencies_checked, counter_responses_checked, axi_bursts_checked, snapshot_transfers_checked);
     endtask
 
   endclass

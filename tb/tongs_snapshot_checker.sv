@@ -116,7 +116,10 @@ module tongs_snapshot_checker (
 
       // Writes go first: a write in the same cycle as a response was issued before the response was seen.
       if (wr_valid && wr_ready)
+begin
         check_write(unit_key(wr_unit, longint'(wr_addr) << 6), wr_data, wr_strb, wr_unit);
+        snapshot_transfers_checked++;
+      end
 
       if (rd_rsp_valid && rd_rsp_ready) begin
         if (requested[rd_rsp_tag].size() == 0) begin
@@ -140,6 +143,7 @@ module tongs_snapshot_checker (
       if (rd_req_valid && rd_req_ready) begin
         automatic longint unsigned key = unit_key(rd_req_unit, longint'(rd_req_addr) << 6);
         check_request(key, rd_req_unit, rd_req_tag);
+        snapshot_transfers_checked++;
         requested[rd_req_tag].push_back(key);
       end
     end
