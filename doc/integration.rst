@@ -8,7 +8,9 @@ Clocks and resets
 
 - Each reset pin is asserted for at least the minimum time of the interface note (section Port closing), with both clocks running. Assertion is synchronous inside the block, so a reset without a running clock, or shorter than that time, may be missed or reach the units unevenly.
 - The network interface that serves the AXI port is reset with ``rst_core_n``. No transaction then outlives a core reset at either end. The block closes its AXI port a few cycles after the pin falls (interface note, section Port closing), and a valid that falls there without a handshake is part of the reset, not a protocol error.
-- The link partner resets its credit counters with ``rst_mgmt_n``, so both sides start again with 8 credits. After the reset it sends no flit before the block's rx port opens, and it can receive from that cycle on, because a held completion status may be sent at once.
+- The link partner resets its credit counters with ``rst_mgmt_n``. It then holds no rx credit and grants the block 8 tx credits, which the block assumes it holds. It sends its first flit only after the block has returned a credit. The block grants all 8 with ``mgmt_rx_credit`` pulses in 8 consecutive cycles, the first in the cycle after the 8th rising edge of ``clk_mgmt`` after the pin rises (interface note, section Port closing).
+- The partner can receive from that cycle on, because a held completion status may be sent at once.
+- A core reset leaves the partner's credits alone. Flits it sends while the block sees the core in reset are dropped and credited back.
 - In shift mode both clock ports carry the one shift clock. The two ports need not be balanced against each other, because every chain crosses between the domains at most once, through a lockup latch.
 
 Port budgets and clock arrival
@@ -31,6 +33,7 @@ Drain and loop counters:
 - ``drn_lc_mtx``, ``drn_lc_vec`` and ``drn_lc_dma`` stay stable from the rise of ``drn_dma_st_ack`` until the release.
 - The units fetch all 24 loop counters after each release, which always follows a restore. A new PREEMPT is refused with BUSY until they have. The units may fetch in any order and may repeat a request.
 - A fall of ``drn_freeze`` while ``drn_issue_req`` stays high is a core reset, not a release. The units do not fetch counters then, stay stopped, and answer the drain requests that follow. A fetch in progress at a core reset is abandoned.
+- A loop-counter request gets no response while the core is in reset, which lasts until ``axi_rready`` and ``snp_rd_rsp_ready`` rise again, 7 rising edges of ``clk_core`` after ``rst_core_n`` rises. The units need none then, because no release comes after a core reset before a restore completes.
 
 Memory
 ------

@@ -150,7 +150,7 @@ state                  meaning
 frozen                 ``drn_freeze`` is high
 tenant valid           the units hold a restored tenant that may run, set when a swap with restore ends with SWAP_DONE, cleared when a PREEMPT is accepted and by a core reset
 current slot           slot of the tenant in the units, set to the incoming slot when a swap with restore ends with SWAP_DONE, 0 after a core reset
-slot valid (32 bits)   the slot holds a complete image, set by a completed save or by a CTX_WRITE of row 7, cleared by CLEAR, by a failed save and by a core reset
+slot valid (32 bits)   the slot holds a complete image, set by a completed save or by a CTX_WRITE of row 7, cleared by CLEAR and by a core reset
 swap in progress       from the acceptance of a PREEMPT to its status
 counters fetched       24 flags, one per (unit, index), cleared at each release and set by a loop-counter request for that counter, all set after a core reset
 =====================  ==============================================================================
@@ -162,7 +162,8 @@ Flits and credits
 ~~~~~~~~~~~~~~~~~
 
 - Flits are 64 bits with valid and last. A packet is one or more flits, the last with last high.
-- The partner sends a flit on rx only while it holds an rx credit. It holds 8 after a management reset and spends one per flit. The block pulses ``mgmt_rx_credit`` high for one cycle for each flit it has freed, at most one a cycle.
+- The partner sends a flit on rx only while it holds an rx credit, and spends one per flit. It holds none after a management reset. The block grants all 8 once its management port has opened, with ``mgmt_rx_credit`` high in each of 8 consecutive cycles (section Management reset alone).
+- The block then pulses ``mgmt_rx_credit`` high for one cycle for each flit it has freed, at most one a cycle. Flits freed by a flush or dropped at a core reset are credited back the same way.
 - The block sends a flit on tx only while it holds a tx credit. It holds 8 after a management reset and gains one in each cycle in which ``mgmt_tx_credit`` is high.
 - A status packet is sent only when it is whole in the block and the block holds credits for all its flits. Its flits then go out on consecutive cycles.
 - The command FIFO passes whole packets only. A packet longer than four flits is kept as its first four flits, which the decoder answers with BAD_LENGTH. Its remaining flits are dropped and their credits returned.
@@ -264,11 +265,15 @@ end of an accepted PREEMPT                                      result
 restore asked, CRC matches, every response OKAY                  SWAP_DONE, tenant valid, current slot is the incoming slot, released unless hold
 save only, every response OKAY                                  SWAP_DONE, stays frozen, tenant not valid
 restore CRC does not match                                      CRC_ERROR, stays frozen, tenant not valid, semaphores not written back
-a response of the restore's reads was not OKAY                   AXI_ERROR, stays frozen, tenant not valid, semaphores not written back
-a response of the save's writes was not OKAY                     AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, outgoing slot valid bit cleared
+a response of the restore's reads was not OKAY                   AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, the save of the same swap not recorded
+a response of the save's writes was not OKAY                     AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, the save not recorded
 ==============================================================  ============================================================
 
-A save whose own writes all ended OKAY is recorded whatever the restore's outcome. Its slot's row 7 is written with the image CRC and length and its valid bit is set. An AXI error does not stop the swap early. Every burst is still issued and every response taken, and the status follows. An AXI error takes precedence over a CRC mismatch.
+The block keeps one AXI error flag for the whole swap. Any write or read response that is not OKAY sets it, and the block does not tell which stream it came from. An AXI error does not stop the swap early. Every burst is still issued and every response taken, and the status follows. An AXI error takes precedence over a CRC mismatch.
+
+A save is recorded only when its swap saw no AXI error. Its slot's row 7 is then written with the image CRC and length and its valid bit is set, whatever the restore's CRC check gives. An error on the restore's reads therefore also leaves the save of the same swap unrecorded, although its own writes all ended OKAY.
+
+A save that is not recorded leaves row 7 and the valid bit of the outgoing slot as they were. Rows 0 to 5 and the semaphore shadow of that slot already hold the outgoing tenant's counters and semaphores, and its image in memory is partly or wholly overwritten. If the slot was valid, it stays valid, and a later restore of it checks the new image against the old CRC of row 7 and fails with CRC_ERROR. After an AXI_ERROR of a swap with save set, the controller should therefore CLEAR the outgoing slot or rewrite its row 7 before it restores it.
 
 Other commands:
 
@@ -297,7 +302,7 @@ Save, streams and restore
 
 1. With save set, the block writes the sampled counters to rows 0 to 5 of the outgoing slot and reads the semaphore word (unit 2, address 0, tag 4) into the outgoing slot's semaphore shadow.
 2. The stream engines move the images (section Images).
-3. With save set and no save error, row 7 of the outgoing slot is written with the image CRC and length and its valid bit is set.
+3. With save set and no AXI error in the swap, row 7 of the outgoing slot is written with the image CRC and length and its valid bit is set.
 4. With restore set, the block compares the restored image's CRC with row 7 of the incoming slot. If they match and every response was OKAY, it writes the incoming slot's semaphore shadow to unit 2, address 0, with every strobe set.
 5. The block releases, unless hold is set or the swap failed or restore was not set, and then writes the status.
 
@@ -313,6 +318,8 @@ Loop-counter port
 - The response is at the port 4 cycles after the request, with ``drn_lc_rsp_valid`` high for one cycle. Responses are in request order, one per request.
 - Unit 3 is answered with data 0.
 - A request that is at the port in the cycle in which ``drn_freeze`` falls at a release, or later, sets that counter's fetched flag. A request for unit 3 sets none.
+- A request is answered only while the core domain is out of reset and its port is open. For this port the core is in reset from the fall of ``rst_core_n`` until the core port reopens, at the 7th rising edge of ``clk_core`` after ``rst_core_n`` rises (section Port closing). A request made in that time gets no response and sets no flag, and neither does an earlier request whose response would fall due after the port has closed.
+- The units fetch counters only after a release, and after a core reset no release comes before a restore completes, so they never need an answer while the core is in reset.
 
 Images
 ------
@@ -429,11 +436,16 @@ Counted in rising edges of the port's clock from the pin edge, the first of whic
 event                                              rising edge after the pin edge
 =================================================  =================================
 port closes after the pin falls                    4th or 5th
-logic behind the port enters reset                 5th to 7th
-port opens after the pin rises                     6th to 8th
+logic behind the port enters reset                 5th or 6th
+port opens after the pin rises                     7th or 8th
 =================================================  =================================
 
 A port works normally until it closes, so transfers may still complete in the first cycles after the pin falls.
+
+The reopening delay is the same in both domains, 7 rising edges of the domain's clock after its pin rises (8 when the first is missed), for a pin held low at least the minimum below. The first open cycle is the one that follows that edge. A shorter pulse is stretched inside the block until the clock-crossing FIFOs have been flushed on both sides, and its port reopens later.
+
+- Core port. ``axi_rready``, ``axi_bready`` and ``snp_rd_rsp_ready`` rise in the first open cycle, which is the first cycle after a core reset as the ports see it. A loop-counter request or a transfer in that cycle is taken normally.
+- Management port. The link's outputs follow the port-open flop by one cycle. The first ``mgmt_rx_credit`` pulse, and the first flit of a waiting status, are therefore at the pins in the cycle after the 8th rising edge of ``clk_mgmt`` after ``rst_mgmt_n`` rises.
 
 Each reset pin must stay low for at least 8 cycles of ``clk_mgmt`` (20 ns), with both clocks running. This covers the synchronizer, the tree and the reset's copy in the other domain, and keeps every unit in reset together for at least one cycle, as "Addressing the Challenges of Reset Verification in SoC Designs" (section II.B.iv) asks of a staged reset. At power-on the outputs are unknown until the port closes for the first time.
 
@@ -443,12 +455,12 @@ Core reset alone
 In mid-traffic:
 
 - The AXI and snapshot ports close. Transfers already accepted are abandoned with the swap. The network interface is reset with ``rst_core_n`` and the snapshot units cancel their outstanding requests and responses, so nothing from before the reset reaches the block afterwards.
-- The loop-counter response output closes. Requests whose responses fall due after it closes get none.
+- The loop-counter response output closes. Requests whose responses fall due after it closes get none, and requests made before the core port reopens get none (section Loop-counter port).
 - The drain outputs take their reset values: ``drn_issue_req`` high, the other four requests low, ``drn_freeze`` low.
 - The swap in progress and its status are lost. The rows and image of the slots it used may be partly written.
 - The command FIFO is flushed in both halves. Flits that arrive for the core while the link sees it in reset are dropped up to the last flit of their packet, so no packet is cut. The link returns the credits of every flushed and dropped flit once it sees the core out of reset.
 - The response FIFO is flushed in both halves, except that a status packet whose transmission has begun is sent whole.
-- The management link stays up and keeps its credits.
+- The management link stays up. The partner keeps its credits, since the flits it sent on them are dropped or flushed and their credits returned.
 
 After the reset:
 
@@ -469,8 +481,8 @@ In mid-traffic:
 
 After the reset:
 
-- Both sides hold 8 credits. The rx port takes flits and the tx port may send from the cycle in which the port opens (section Port closing). A flit on rx before then is ignored and earns no credit.
+- The partner holds no rx credit and the block holds 8 tx credits. Once the port has opened (section Port closing), the block pulses ``mgmt_rx_credit`` in 8 consecutive cycles, which grants the partner its 8 rx credits, and it may send a status. Since the partner has no credit before then, no flit reaches the rx port while it is closed.
 - The first status has LINK_RST set.
-- A flit on rx in the first cycle after the port opens is taken normally.
+- A flit on rx in the cycle after the first credit pulse is taken normally.
 
 Both resets together are a power-on reset. Every slot is then invalid and both tables hold unspecified contents.

@@ -120,6 +120,7 @@ module cfg_decoder (
   logic         start_replay;
   logic         start_completion;
   logic         start_queue;
+  logic         park;
   logic         core_reset_flag;
   logic         link_reset_flag;
   logic [7:0]   send_tag;
@@ -130,6 +131,7 @@ module cfg_decoder (
   logic [3:0]   held_code;
   logic [31:0]  held_crc;
   logic         completion_ready;      // completion arrived, not yet written
+  logic         completion_parked;     // its marker has left the queue, so later statuses may pass it
   logic         held_unconfirmed;      // completion written, last flit not yet transmitted
   logic         replay_pending;
   logic [3:0]   held_target;
@@ -402,17 +404,20 @@ module cfg_decoder (
       if (enqueue) begin
         queue_write <= queue_write + 3'd1;
       end
-      if (send_done && send_from_queue) begin
+      if ((send_done && send_from_queue) || park) begin
         queue_read <= queue_read + 3'd1;
       end
     end
   end
 
   // STATUS PACKET WRITER
-  // A replay goes first; a completion marker at the head waits for its swap to end.
+  // A completion marker leaves the queue as soon as it reaches the head, so it keeps its place
+  // behind earlier statuses without holding back later ones while its swap runs. Left at the head,
+  // it would fill the queue and hold the commands behind it until the swap had ended.
+  assign park = ~sending & ~queue_empty & (head.kind == KIND_COMPLETION);
   assign start_replay = replay_pending;
-  assign start_completion = ~replay_pending & ~queue_empty & (head.kind == KIND_COMPLETION) & completion_ready;
-  assign start_queue = ~replay_pending & ~queue_empty & (head.kind != KIND_COMPLETION);
+  assign start_completion = ~replay_pending & completion_parked & completion_ready;
+  assign start_queue = ~replay_pending & ~start_completion & ~queue_empty & (head.kind != KIND_COMPLETION);
   assign send_done = sending & rsp_push & rsp_last;
 
   always_ff @(posedge clk) begin
@@ -424,7 +429,7 @@ module cfg_decoder (
       if (start_replay || start_completion || start_queue) begin
         sending <= 1'b1;
         send_completion <= start_replay | start_completion;
-        send_from_queue <= start_completion | start_queue;
+        send_from_queue <= start_queue;
         send_row <= start_queue & (head.kind == KIND_ROW);
       end
     end
@@ -477,7 +482,7 @@ module cfg_decoder (
       held_code <= complete_code;
       held_crc <= complete_crc;
     end
-    if (!sending && start_completion) begin
+    if (park) begin
       held_tag <= head.tag;
     end
     if (send_done && send_completion) begin
@@ -488,6 +493,7 @@ module cfg_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_ready <= 1'b0;
+      completion_parked <= 1'b0;
       held_unconfirmed <= 1'b0;
       replay_pending <= 1'b0;
     end
@@ -495,8 +501,12 @@ module cfg_decoder (
       if (complete) begin
         completion_ready <= 1'b1;
       end
+      if (park) begin
+        completion_parked <= 1'b1;
+      end
       if (send_done && send_completion) begin
         completion_ready <= 1'b0;
+        completion_parked <= 1'b0;
         held_unconfirmed <= 1'b1;
         replay_pending <= 1'b0;
       end

@@ -108,14 +108,16 @@ module mgmt_link (
 
   // RECEIVE CREDITS
   // Every flit that is neither with the partner, in the capture register nor in the FIFO is owed,
-  // so flushed and dropped flits are credited back without being counted one by one.
+  // so flushed and dropped flits are credited back without being counted one by one. The partner
+  // leaves a link reset with no credits, so all eight are owed and granted once the port opens,
+  // and no flit can reach the pins while the port is still closed.
   assign occupancy = cmd_pointer - cmd_read_pointer;
   assign committed = {1'b0, partner_credits} + {1'b0, occupancy} + {4'd0, rx_valid_q};
   assign credit_issue = port_open & ~flush & (committed < 5'd8);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partner_credits <= 4'd8;
+      partner_credits <= 4'd0;
       mgmt_rx_credit <= 1'b0;
     end
     else begin
