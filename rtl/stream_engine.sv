@@ -179,6 +179,9 @@ module stream_engine #(
   logic [23:0] piece_end_addr;
   logic        reader_load;
   logic        reader_at_end;
+  logic [5:0]  issue_lo_byte;
+  logic [5:0]  issue_hi_byte;
+  logic        read_gap;
 
   logic [3:0]  desc_write;
   logic [3:0]  desc_receive;
@@ -195,11 +198,13 @@ module stream_engine #(
   assign piece_end_addr = pq_addr[piece_head] + pq_length[piece_head] - 24'd1;
   assign reader_load = save_mode & running & ~reader_active & ~reader_done & (piece_count != 2'd0);
   assign reader_at_end = (reader_word == reader_end_word);
+  assign issue_lo_byte = reader_first ? reader_first_lo : 6'd0;
+  assign issue_hi_byte = reader_at_end ? reader_last_hi : 6'd63;
   assign desc_full = ((desc_write - desc_consume) == 4'(DESC_DEPTH));
   assign outstanding_none = (desc_receive == desc_write);
 
   // A new unit waits until every read of the previous unit has returned
-  assign snp_rd_valid = reader_active & ~desc_full & ((reader_unit == issued_unit) | outstanding_none);
+  assign snp_rd_valid = reader_active & ~desc_full & ~read_gap & ((reader_unit == issued_unit) | outstanding_none);
   assign snp_rd_unit = reader_unit;
   assign snp_rd_addr = reader_word;
 
@@ -253,11 +258,20 @@ module stream_engine #(
 
   always_ff @(posedge clk) begin
     if (snp_rd_ack) begin
-      desc_lo[desc_write[2:0]] <= reader_first ? reader_first_lo : 6'd0;
-      desc_hi[desc_write[2:0]] <= reader_at_end ? reader_last_hi : 6'd63;
+      desc_lo[desc_write[2:0]] <= issue_lo_byte;
+      desc_hi[desc_write[2:0]] <= issue_hi_byte;
       desc_last[desc_write[2:0]] <= reader_at_end & reader_piece_last;
       desc_key[desc_write[2:0]] <= {reader_unit, reader_word};
     end
+  end
+
+  // A word with bytes in both halves holds the aligner two cycles, so the next read waits one. Reads sent
+  // faster only queue at the units, whose free order across tags then stalls the shared response path.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_gap <= 1'b0;
+    else
+      read_gap <= snp_rd_ack & ~issue_lo_byte[5] & issue_hi_byte[5];
   end
 
   assign snp_rsp_space = save_mode & running & ((desc_receive - desc_consume) < 4'd2);
