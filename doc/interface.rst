@@ -265,15 +265,15 @@ end of an accepted PREEMPT                                      result
 restore asked, CRC matches, every response OKAY                  SWAP_DONE, tenant valid, current slot is the incoming slot, released unless hold
 save only, every response OKAY                                  SWAP_DONE, stays frozen, tenant not valid
 restore CRC does not match                                      CRC_ERROR, stays frozen, tenant not valid, semaphores not written back
-a response of the restore's reads was not OKAY                   AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, the save of the same swap not recorded
-a response of the save's writes was not OKAY                     AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, the save not recorded
+a response of the restore's reads was not OKAY                   AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, the save of the same swap recorded
+a response of the save's writes was not OKAY                     AXI_ERROR, stays frozen, tenant not valid, semaphores not written back, the save not recorded and the outgoing slot's valid bit cleared
 ==============================================================  ============================================================
 
-The block keeps one AXI error flag for the whole swap. Any write or read response that is not OKAY sets it, and the block does not tell which stream it came from. An AXI error does not stop the swap early. Every burst is still issued and every response taken, and the status follows. An AXI error takes precedence over a CRC mismatch.
+The block keeps apart the errors of the save's writes and of the restore's reads. An AXI error does not stop the swap early. Every burst is still issued and every response taken, and the status follows. An AXI error takes precedence over a CRC mismatch.
 
-A save is recorded only when its swap saw no AXI error. Its slot's row 7 is then written with the image CRC and length and its valid bit is set, whatever the restore's CRC check gives. An error on the restore's reads therefore also leaves the save of the same swap unrecorded, although its own writes all ended OKAY.
+A save is recorded when all its own write responses were OKAY. Its slot's row 7 is then written with the image CRC and length and its valid bit is set, whatever the restore's reads or CRC check give.
 
-A save that is not recorded leaves row 7 and the valid bit of the outgoing slot as they were. Rows 0 to 5 and the semaphore shadow of that slot already hold the outgoing tenant's counters and semaphores, and its image in memory is partly or wholly overwritten. If the slot was valid, it stays valid, and a later restore of it checks the new image against the old CRC of row 7 and fails with CRC_ERROR. After an AXI_ERROR of a swap with save set, the controller should therefore CLEAR the outgoing slot or rewrite its row 7 before it restores it.
+A save with a write response that was not OKAY has overwritten part of the outgoing slot's image in memory, so the block clears that slot's valid bit at the end of the swap and leaves its row 7 as it was. A later restore of the slot is answered BAD_SLOT until the controller has saved it again or rewritten its row 7.
 
 Other commands:
 
@@ -302,7 +302,7 @@ Save, streams and restore
 
 1. With save set, the block writes the sampled counters to rows 0 to 5 of the outgoing slot and reads the semaphore word (unit 2, address 0, tag 4) into the outgoing slot's semaphore shadow.
 2. The stream engines move the images (section Images).
-3. With save set and no AXI error in the swap, row 7 of the outgoing slot is written with the image CRC and length and its valid bit is set.
+3. With save set and every write response OKAY, row 7 of the outgoing slot is written with the image CRC and length and its valid bit is set.
 4. With restore set, the block compares the restored image's CRC with row 7 of the incoming slot. If they match and every response was OKAY, it writes the incoming slot's semaphore shadow to unit 2, address 0, with every strobe set.
 5. The block releases, unless hold is set or the swap failed or restore was not set, and then writes the status.
 

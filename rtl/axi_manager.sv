@@ -29,7 +29,8 @@ module axi_manager #(
   output logic [511:0]                  r_beat_data,
   // STATUS
   output logic                          write_busy,
-  output logic                          resp_error,
+  output logic                          write_error,
+  output logic                          read_error,
   // AXI PORT
   output logic                          axi_awvalid,
   input  logic                          axi_awready,
@@ -334,10 +335,13 @@ module axi_manager #(
 
   // ERRORS
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      resp_error <= 1'b0;
-    else
-      resp_error <= (b_valid & (b_resp != 2'd0)) | (r_valid & (r_resp != 2'd0));
+    if (!rst_n) begin
+      write_error <= 1'b0;
+      read_error <= 1'b0;
+    end else begin
+      write_error <= b_valid & (b_resp != 2'd0);
+      read_error <= r_valid & (r_resp != 2'd0);
+    end
   end
 
 endmodule

@@ -36,6 +36,8 @@ module context_table (
   output logic         mgmt_rd_valid,
   input  logic         mgmt_clear,
   input  logic [4:0]   mgmt_clear_slot,
+  input  logic         invalidate,
+  input  logic [4:0]   invalidate_slot,
 
   output logic [31:0]  slot_valid,
   output logic         sem_discard,       // the semaphore shadow of the slot no longer applies
@@ -216,6 +218,9 @@ module context_table (
       end
       if (mgmt_clear) begin
         slot_valid[mgmt_clear_slot] <= 1'b0;
+      end
+      if (invalidate) begin
+        slot_valid[invalidate_slot] <= 1'b0;
       end
     end
   end

@@ -64,7 +64,12 @@ module drain_sequencer (
   input  logic [23:0]  swap_save_len,
   input  logic [31:0]  swap_restore_crc,
   input  logic         swap_restore_crc_ok,
-  input  logic         swap_axi_error
+  input  logic         swap_axi_error,
+  input  logic         swap_save_error,
+
+  // CONTEXT TABLE
+  output logic         invalidate,
+  output logic [4:0]   invalidate_slot
 );
 
   import tongs_pkg::*;
@@ -188,7 +193,7 @@ module drain_sequencer (
 
         STREAM: begin
           if (swap_done) begin
-            if (active_save && !swap_axi_error) begin
+            if (active_save && !swap_save_error) begin
               phase <= DESCRIPTOR;
               job_descriptor <= 1'b1;
             end
@@ -285,6 +290,18 @@ module drain_sequencer (
       end
     end
   end
+
+  // FAILED SAVE
+  // A save whose writes were not all OKAY has overwritten part of the old image, so its slot is
+  // no longer valid.
+  always_ff @(posedge clk) begin
+    if (clear)
+      invalidate <= 1'b0;
+    else
+      invalidate <= (phase == STREAM) & swap_done & active_save & swap_save_error;
+  end
+
+  assign invalidate_slot = active_out_slot;
 
   // OUTPUTS
   assign drn_issue_req = req[0];

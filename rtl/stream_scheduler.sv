@@ -18,6 +18,7 @@ module stream_scheduler #(
   output logic [31:0]                   swap_restore_crc,
   output logic                          swap_restore_crc_ok,
   output logic                          swap_axi_error,
+  output logic                          swap_save_error,
   output logic [4:0]                    swap_active_out,
   output logic [4:0]                    swap_active_in,
   // CONTEXT TABLE
@@ -44,7 +45,8 @@ module stream_scheduler #(
   output logic                          piece_last,
   // PORT STATUS
   input  logic                          axi_write_busy,
-  input  logic                          axi_resp_error,
+  input  logic                          axi_write_error,
+  input  logic                          axi_read_error,
   input  logic                          snp_write_busy
 );
 
@@ -155,7 +157,8 @@ module stream_scheduler #(
   logic        overlap;
   logic [4:0]  out_slot;
   logic [4:0]  in_slot;
-  logic        axi_error;
+  logic        write_error_seen;
+  logic        read_error_seen;
   logic        fold_finished;
 
   assign swap_active_out = out_slot;
@@ -563,14 +566,21 @@ module stream_scheduler #(
     end
   end
 
+  // Writes belong to the save alone, so a write error fails the save and a read error the restore.
   always_ff @(posedge clk) begin
-    if (!rst_n || swap_start)
-      axi_error <= 1'b0;
-    else if (axi_resp_error)
-      axi_error <= 1'b1;
+    if (!rst_n || swap_start) begin
+      write_error_seen <= 1'b0;
+      read_error_seen <= 1'b0;
+    end else begin
+      if (axi_write_error)
+        write_error_seen <= 1'b1;
+      if (axi_read_error)
+        read_error_seen <= 1'b1;
+    end
   end
 
-  assign swap_axi_error = axi_error;
+  assign swap_axi_error = write_error_seen | read_error_seen;
+  assign swap_save_error = write_error_seen;
 
   // ---------------------------------------------------------------------------
   // CRC FOLD

@@ -355,6 +355,9 @@ module tongs_cse
   logic [31:0]  swap_restore_crc;
   logic         swap_restore_crc_ok;
   logic         swap_axi_error;
+  logic         swap_save_error;
+  logic         invalidate;
+  logic [4:0]   invalidate_slot;
   logic [4:0]   swap_active_out;
   logic [4:0]   swap_active_in;
 
@@ -413,7 +416,10 @@ module tongs_cse
     .swap_save_len       (swap_save_len),
     .swap_restore_crc    (swap_restore_crc),
     .swap_restore_crc_ok (swap_restore_crc_ok),
-    .swap_axi_error      (swap_axi_error)
+    .swap_axi_error      (swap_axi_error),
+    .swap_save_error     (swap_save_error),
+    .invalidate          (invalidate),
+    .invalidate_slot     (invalidate_slot)
   );
 
   // SNAPSHOT UNIT, CONTEXT TABLE AND SEMAPHORE SHADOW
@@ -534,6 +540,8 @@ module tongs_cse
     .mgmt_rd_valid   (mgmt_rd_valid),
     .mgmt_clear      (mgmt_clear),
     .mgmt_clear_slot (mgmt_clear_slot),
+    .invalidate      (invalidate),
+    .invalidate_slot (invalidate_slot),
     .slot_valid      (slot_valid),
     .sem_discard     (sem_discard),
     .sem_discard_slot (sem_discard_slot)
@@ -571,7 +579,8 @@ module tongs_cse
   logic [23:0]                    piece_length;
   logic                           piece_last;
   logic                           axi_write_busy;
-  logic                           axi_resp_error;
+  logic                           axi_write_error;
+  logic                           axi_read_error;
   logic                           snp_write_busy;
 
   stream_scheduler #(
@@ -592,6 +601,7 @@ module tongs_cse
     .swap_restore_crc    (swap_restore_crc),
     .swap_restore_crc_ok (swap_restore_crc_ok),
     .swap_axi_error      (swap_axi_error),
+    .swap_save_error     (swap_save_error),
     .swap_active_out     (swap_active_out),
     .swap_active_in      (swap_active_in),
     .ctx_rd_req          (ctx_rd_req),
@@ -615,7 +625,8 @@ module tongs_cse
     .piece_length        (piece_length),
     .piece_last          (piece_last),
     .axi_write_busy      (axi_write_busy),
-    .axi_resp_error      (axi_resp_error),
+    .axi_write_error     (axi_write_error),
+    .axi_read_error      (axi_read_error),
     .snp_write_busy      (snp_write_busy)
   );
 
@@ -740,7 +751,8 @@ module tongs_cse
     .r_beat_valid (r_beat_valid),
     .r_beat_data  (r_beat_data),
     .write_busy   (axi_write_busy),
-    .resp_error   (axi_resp_error),
+    .write_error  (axi_write_error),
+    .read_error   (axi_read_error),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awid     (axi_awid),
