@@ -16,23 +16,35 @@ pdn: $(LAYOUT_DIR)/pdn/pdn.odb
 scan: $(LAYOUT_DIR)/scan/scan.odb
 place: $(LAYOUT_DIR)/place/placed.odb
 
-$(LAYOUT_DIR)/floorplan/floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
-	mkdir -p $(@D)
-	$(LAYOUT_TOOL) -exit $< > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+# Each stage has a stamp of its inputs' content, like synthesis. A stage takes the previous one's
+# database but is stamped on its DEF, which is written in the same step and carries no date.
+$(LAYOUT_DIR)/floorplan/inputs.sha: flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
 
-$(LAYOUT_DIR)/pdn/pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan/floorplan.odb
-	mkdir -p $(@D)
-	$(LAYOUT_TOOL) -exit $< > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+$(LAYOUT_DIR)/floorplan/floorplan.odb $(LAYOUT_DIR)/floorplan/floorplan.def &: $(LAYOUT_DIR)/floorplan/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
-$(LAYOUT_DIR)/scan/scan.odb: flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn/pdn.odb
-	mkdir -p $(@D)
-	$(LAYOUT_TOOL) -exit $< > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+$(LAYOUT_DIR)/pdn/inputs.sha: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan/floorplan.def FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
 
-$(LAYOUT_DIR)/place/placed.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan/scan.odb $(FUNC_SDC)
-	mkdir -p $(@D)
-	$(LAYOUT_TOOL) -exit $< > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+$(LAYOUT_DIR)/pdn/pdn.odb $(LAYOUT_DIR)/pdn/pdn.def &: $(LAYOUT_DIR)/pdn/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
 
-$(LAYOUT_DIR)/place/placed.def: $(LAYOUT_DIR)/place/placed.odb
+$(LAYOUT_DIR)/scan/inputs.sha: flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn/pdn.def FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/scan/scan.odb $(LAYOUT_DIR)/scan/scan.def &: $(LAYOUT_DIR)/scan/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+
+$(LAYOUT_DIR)/place/inputs.sha: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/scan/scan.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/place/placed.odb $(LAYOUT_DIR)/place/placed.def &: $(LAYOUT_DIR)/place/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 
 layout_check: $(LAYOUT_DIR)/place/placed.def
 	openroad -exit -no_splash scripts/check_floorplan.tcl
