@@ -33,7 +33,7 @@ set sem_macros {}
 foreach inst $macros {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {$master eq "fakeram7_64x256" && [regexp {u_engine\\?\[(\d+)\\?\].*u_stage_(lo|hi)} $name -> engine half]} {
+  if {$master eq "fakeram7_64x256" && [regexp $fp_engine_macro_pattern $name -> engine half]} {
     dict set engine_macros $engine $half $inst
   } elseif {$master eq "fakeram_256x128" && [regexp {u_ctx.*u_ram(\d)} $name -> index]} {
     dict set ctx_macros $index $inst

@@ -31,7 +31,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-define_pdn_grid -name core -voltage_domains CORE -obstructions {M1 M2 M3 M4 M5 M6 M7 M8}
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
 

@@ -11,6 +11,12 @@ set_global_routing_layer_adjustment $place_min_layer-$place_max_layer $place_lay
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# TIMING REPAIR
+# A second round after legalisation wins back what the moves to legal sites cost the late paths.
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 save_stage place placed
@@ -20,13 +26,16 @@ set report_dir $build_dir/place
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 tee -file $report_dir/timing.rpt -quiet "report_checks -path_delay max -group_path_count $place_report_paths -format summary"
 tee -file $report_dir/timing.rpt -append -quiet {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}}
 tee -file $report_dir/timing.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 foreach clock {clk_core clk_mgmt} {
-  set path [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]]
-  if {$path ne ""} { puts [format "place: worst setup slack to %s registers %.1f ps" $clock [get_property $path slack]] }
+  foreach delay {max min} check {setup hold} {
+    set slacks [lmap path [find_timing_paths -path_delay $delay -group_path_count 1 -to [get_clocks $clock]] {get_property $path slack}]
+    if {$slacks ne {}} { puts [format "place: worst %s slack to %s registers %.1f ps" $check $clock [tcl::mathfunc::min {*}$slacks]] }
+  }
 }
 puts [format "place: worst setup slack %.1f ps, total negative slack %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 

@@ -168,6 +168,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $buffer setPlacementStatus PLACED
   puts [format "scan: chain %2d, %5d flops, %d crossing, ends on %s" $chain $length $crossings [$previous_flop getName]]
 }
+
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the test enable of the clock gates that it infers low. Each goes to scan_en, or shift
+# would stop at every register behind such a gate.
+set retied 0
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+  incr gate_count
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_en_net} {
+    $test_enable disconnect
+    $test_enable connect $scan_en_net
+    incr retied
+  }
+}
+puts "scan: $gate_count clock gates, $retied test enables moved from a tie to scan_en"
 eliminate_dead_logic
 
 # SCAN ENABLE TREE
@@ -192,7 +209,6 @@ proc buffer_groups {loads master fanout prefix} {
     }
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_nets [$net getName]]
     lappend inputs [$buffer findITerm A]
     incr group
   }

@@ -35,6 +35,8 @@ set fp_core_space 2.16                 ;# 8 rows, 40 sites
 set fp_keepout_size 24.0
 set fp_keepout_north 22.0              ;# keep-out centre above the core centre
 set fp_engine_orient {MY R0 MY R0}     ;# engines 0..3, pairs face a shared channel
+# Engine macros by instance path, g_engine[N].u_engine.u_stage_lo.u_mem and similar, brackets escaped or not
+set fp_engine_macro_pattern {_engine\\?\[(\d+)\\?\]\..*\mu_stage_(lo|hi)\M}
 # West to east: channel weights share what the macros leave of the core width.
 set fp_channel_weight {west 1.0 sem 0.6 ch01 1.1 ch23 1.1 east 0.8}
 set fp_macro_halo 1.08
@@ -82,6 +84,7 @@ set place_min_layer M2
 set place_max_layer M7
 set place_clock_min_layer M4
 set place_layer_adjustment 0.25
+set place_setup_margin 0
 set place_report_paths 20
 
 # LIBRARIES AND DESIGN

@@ -1,10 +1,13 @@
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/place/placed.def"}]
-# The outline gives exactly 54% to the synthesized cells with their scan twins, taps and macros, so
-# the placed design may only rise above it: by the scan enable tree, lockup latches and the repair
-# buffers, about one point. Row and site snapping moves it by under 0.1 point either way.
+# The outline gives exactly 54% to the synthesized cells with their scan twins, taps and macros. That
+# is judged on the scan stage's database, which adds only the scan enable tree and the lockup latch.
+# Repair buffers and sizing then add about two points, which the placed figure bounds for routability.
+# Row and site snapping moves either by under 0.1 point.
 set utilization_below 0.2
 set utilization_above 1.5
+set placed_utilization_max 60.0
+set scan_def [expr {[info exists ::env(CHECK_SCAN_DEF)] ? $::env(CHECK_SCAN_DEF) : "$build_dir/scan/scan.def"}]
 set aspect_tolerance 0.005
 
 read_lef $tech_lef
@@ -98,24 +101,44 @@ if {$keepout ne {}} {
 }
 
 # UTILIZATION
-set cell_area 0.0
-set macro_area 0.0
+proc area_of_block {block} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keepout_area}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-figure utilization_pct [format "%.2f%% (cells and taps %.0f, macros %.0f, core less keep-out %.0f um2), target %.0f -%.1f +%.1f" \
-  $utilization $cell_area $macro_area $core_area [expr {100 * $fp_utilization}] $utilization_below $utilization_above] \
-  [expr {$utilization >= 100.0 * $fp_utilization - $utilization_below && $utilization <= 100.0 * $fp_utilization + $utilization_above}]
+lassign [area_of_block $block] cell_area macro_area
+set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+if {[file exists $scan_def]} {
+  set scan_db [odb::dbDatabase_create]
+  odb::read_lef $scan_db $tech_lef
+  foreach lef $cell_lefs { odb::read_lef $scan_db $lef }
+  odb::read_def [$scan_db getTech] $scan_def
+  lassign [area_of_block [[$scan_db getChip] getBlock]] scan_cell_area scan_macro_area
+  set utilization [expr {100.0 * ($scan_cell_area + $scan_macro_area) / $core_area}]
+  figure utilization_pct [format "%.2f%% (cells and taps %.0f, macros %.0f, core less keep-out %.0f um2, scan stage), target %.0f -%.1f +%.1f" \
+    $utilization $scan_cell_area $scan_macro_area $core_area [expr {100 * $fp_utilization}] $utilization_below $utilization_above] \
+    [expr {$utilization >= 100.0 * $fp_utilization - $utilization_below && $utilization <= 100.0 * $fp_utilization + $utilization_above}]
+} else {
+  figure utilization_pct "no scan stage database $scan_def" 0
+}
+figure placed_utilization_pct [format "%.2f%% (cells and taps %.0f), at most %.0f%%" $placed_utilization $cell_area $placed_utilization_max] \
+  [expr {$placed_utilization <= $placed_utilization_max}]
 
 # MACROS
 set bad_orient {}
@@ -141,7 +164,7 @@ figure macro_legality "[llength $outside] unplaced or outside the core, [llength
   [expr {[llength $outside] + [llength $overlapping] == 0}]
 set slices {}
 foreach inst $macros {
-  if {[regexp {u_engine\\?\[(\d+)\\?\].*u_stage_(lo|hi)} [$inst getName] -> engine half]} { dict set slices $engine $half $inst }
+  if {[regexp $fp_engine_macro_pattern [$inst getName] -> engine half]} { dict set slices $engine $half $inst }
 }
 set slice_faults {}
 foreach engine {0 1 2 3} {
@@ -193,7 +216,7 @@ proc next_scan_load {net chain} {
         set pin [[$iterm getMTerm] getName]
         if {[regexp {^SDF} $master] && $pin eq "SI"} { return [list flop $inst] }
         if {[regexp {^DLL} $master] && $pin eq "D"} { return [list latch $inst] }
-        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} { lappend further [[$inst findITerm Y] getNet] }
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} { lappend further [[$inst findITerm Y] getNet] }
       }
     }
     set nets $further
@@ -258,6 +281,18 @@ figure scan_chains "[llength $lengths] chains, [tcl::mathfunc::min {*}$lengths] 
   [expr {[llength $lengths] == $scan_chain_count && $spread <= 1 && $seen == [llength $flops] && [llength $flops] > 0}]
 figure scan_chain_rules [expr {$chain_faults eq {} ? "one crossing at most, through a lockup latch; no synchroniser at an end" : [lrange $chain_faults 0 2]}] \
   [expr {$chain_faults eq {}}]
+
+# CLOCK GATE TEST ENABLE
+set gate_count 0
+set off_scan {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+  incr gate_count
+  lassign [source_of [[$inst findITerm SE] getNet]] kind driver
+  if {$kind ne "port" || $driver ne "scan_en"} { lappend off_scan [$inst getName] }
+}
+figure clock_gate_scan_enable "$gate_count clock gates, [llength $off_scan] with a test enable off scan_en [lrange $off_scan 0 2]" \
+  [expr {$gate_count > 0 && [llength $off_scan] == 0}]
 
 # ROUTING LAYERS
 set high {}
