@@ -1,11 +1,11 @@
 Tongs-CSE specification and plan
 ================================
 
-Tongs-CSE is the preemption and context-switch engine of one compute cluster of a multi-tenant inference accelerator. On a preempt command it drains the cluster to an instruction boundary, freezes and snapshots the loop counters and semaphores, saves the outgoing tenant's accumulators and live scratchpad ranges to memory through an AXI4 manager, and restores the incoming tenant from its image. We build it as one flat block, ``tongs_cse``, in ASAP7 at 1.0 GHz, with four stream engines, 12 SRAM macros and about 50,000 cells. The cell count is an estimate until the first synthesis.
+Tongs-CSE is the preemption and context-switch engine of one compute cluster of a multi-tenant inference accelerator. On a preempt command it drains the cluster to an instruction boundary, freezes and snapshots the loop counters and semaphores, saves the outgoing tenant's accumulators and live scratchpad ranges to memory through an AXI4 manager, and restores the incoming tenant from its image. We build it as one flat block, ``tongs_cse``, in ASAP7 at 1.0 GHz, with four stream engines, 12 SRAM macros. The specification estimated about 50,000 cells, and the first synthesis gave about 109,000 (section Figures).
 
 The ports, packet formats, table layouts and every rule seen at the ports are specified in the interface note (doc/interface.rst). This plan gives the structure, the throughput and latency derivations, the clocks and resets, the timing and power plans and the floorplan.
 
-We keep the block flat. A whole sign-off run of 50,000 cells fits the machine, and one level avoids sharing the IR-drop limit and the port budgets between levels. The four engines are identical, so a hardened engine stays possible if run time grows, but it is not planned.
+We keep the block flat. A whole sign-off run of about 110,000 cells still fits the machine, and one level avoids sharing the IR-drop limit and the port budgets between levels. The four engines are identical, so a hardened engine stays possible if run time grows, but it is not planned.
 
 Units
 -----
@@ -256,23 +256,25 @@ The package's bumps lie on a 45 um grid, VDD and VSS alternating in a checkerboa
 Figures
 -------
 
-These figures are to be fixed from the first synthesis and placement, and from the first simulation of the RTL where the table says so. Each replaces the planning value in the section named.
+The planning values above are replaced by these measured figures. Each names the run that gave it, and the runs are recorded in ``runs/``.
 
-==============================================  =====================  ========================================
-figure                                          section                value
-==============================================  =====================  ========================================
-cell count and cell area                        Floorplan              to be fixed from the first synthesis
-flop count                                      Floorplan              to be fixed from the first synthesis
-outline (width x height)                        Floorplan              to be fixed from the first synthesis
-keep-out centre and bump grid origin            Floorplan              to be fixed from the first synthesis
-SLVT share                                      Timing plan            to be fixed from the first synthesis
-WNS and TNS at SS, hold at FF                   Timing plan            to be fixed from the first placement
-insertion delay and skew at SS                  Timing plan            to be fixed from the first placement
-workload power                                  IR drop                to be fixed from the first placement
-IR drop per part of the grid                    IR drop                to be fixed from the first placement
-swap_cycles in the workload                     Swap cycles            to be fixed from the first simulation
-freeze and loop-counter latency                 Timing plan            to be fixed from the first simulation
-==============================================  =====================  ========================================
+==============================================  =====================  ===================================================
+figure                                          section                value (run)
+==============================================  =====================  ===================================================
+cells and cell area                             Floorplan              109,063 cells, 18,368 um2 (synth-1); 107,930 cells after the fixes of place-1
+flops                                           Floorplan              33,773 (synth-1); 33,230 (place-1)
+outline (width x height)                        Floorplan              die 326.43 x 217.62 um, core less keep-out 68,130 um2 (place-1)
+utilization                                     Floorplan              54.30% at the scan stage, 56.06% placed (place-1)
+SLVT share                                      Timing plan            7.5% of cells (synth-1)
+WNS and TNS at SS, ideal clocks                 Timing plan            +17.4 ps and 0 on clk_core, +122.5 ps on clk_mgmt (place-1)
+hold at FF, insertion delay and skew at SS      Timing plan            not yet measured: no clock tree
+workload power and IR drop                      IR drop                not yet measured: no routed layout
+swap_cycles in the workload                     Swap cycles            1,052 (bench run workload)
+swap_cycles at 100 cycles of read latency       Memory latency         1,144 (bench run latency100)
+freeze and loop-counter latency                 Timing plan            2 and 4 cycles, held by bench assertions at 4 and 5
+==============================================  =====================  ===================================================
+
+The first synthesis gave twice the planned cell count. The stream engines hold about 5,500 flop bits each, in the image queue between aligner and staging buffer, the snapshot-side words and the port registers that the swap rate needs, and the scheduler holds both range lists in flops. We kept four engines (R10) and corrected the outline instead.
 
 RTL freeze
 ----------
