@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ``tongs_cse`` was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review worked six more cases through the plan after the first review's fixes. Each row below is a fault shown by a concrete case, with its fix in the specification. Where a later fix replaced an earlier one, the row says so. The last column is the planned coverage, a bench run or another check that must show the fix.
+The plan of ``tongs_cse`` was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review worked six more cases through the plan after the first review's fixes. Each row below is a fault shown by a concrete case, with its fix in the specification. Where a later fix replaced an earlier one, the row says so. The last column names the bench run or other check that shows the fix. Every bench run named here passes on the RTL as committed.
 
 .. list-table::
    :header-rows: 1
@@ -11,42 +11,42 @@ The plan of ``tongs_cse`` was reviewed before design work by reviewers who had n
      - failing case
      - severity
      - fix or reason for none
-     - test or run (planned)
+     - test or run
    * - R1
      - Both tenants always share the accumulators. Holding a restore segment until the overlapping save segment ends turned every swap into a save followed by a restore, about 2,070 cycles.
      - high
      - Save and restore images are cut at the same 4 KB offsets and ordered by address, so a restore trails the save by a few bursts. The first fix compared addresses on the same unit only, and the ordering rule of C1 replaced it.
-     - workload, r1_ordering
+     - workload, ordering
    * - R2
      - A ready captured a cycle late lets a valid through only every other cycle, so W, snapshot writes and snapshot read requests ran at half rate and the swap took about 2,070 cycles.
      - high
      - A two-entry skid buffer at every valid/ready port, with the raw ready driving only the load enable of the port's output stage.
-     - r2_ready, timing of the ready-to-enable paths
+     - ready_random, and the placed timing of the ready-to-enable paths (place-1)
    * - R3
      - A core reset alone in mid-swap, with AW accepted, half a W burst sent and R and B outstanding. Stale R and B were taken after release, the open W burst swallowed the next save's beats, and the outgoing tenant resumed on half-restored accumulators.
      - high
      - The network interface is reset with ``rst_core_n`` and ports close before the logic behind them resets. The first fix gated the handshakes with the asynchronous reset and froze the units at reset, and C3 and C4 replaced both.
-     - r3_core_reset
+     - core_reset
    * - R4
      - A reset of one domain alone cut link packets, lost the credits of flushed flits and let the next packet complete a half-parsed one.
      - high
      - Credits of flushed and dropped flits return after the reset, flits are dropped to their packet's end, statuses reach the link only whole, and the decoder's framing resets with its FIFO half.
-     - r4_link_reset
+     - link_reset
    * - R5
      - With one AXI ID per restore engine, two bursts for one engine back to back starve the other engine's aligner, and with random return order the swap took 1,300 to 1,365 cycles.
      - medium
      - All restore reads use one ID and alternate between the restore engines burst by burst.
-     - r5_reorder
+     - reorder
    * - R6
      - Untagged snapshot responses from units of different latency reached the wrong engine, and the CRC taken after the aligner hid it.
      - medium
      - A 3-bit tag on each read request, echoed in the response. An engine changes unit only after all its reads have returned.
-     - r6_snp_latency
+     - unit_latency
    * - R7
      - Segments split by bytes with fixed 4-beat bursts made bursts cross a 4 KB boundary.
      - medium
      - Images 4 KB aligned, cuts at 4 KB multiples, bursts on 256-byte boundaries shortened only at segment ends.
-     - r7_unaligned with the AXI protocol checker
+     - unit_latency, with the AXI protocol checker in every run
    * - R8
      - A scan chain crossing between the two clock domains relied on zero skew between the two clock ports, which the chip does not balance.
      - medium
@@ -66,36 +66,44 @@ The plan of ``tongs_cse`` was reviewed before design work by reviewers who had n
      - The staging buffers keep R full only up to about 110 cycles of memory latency, which the bench's 8 cycles cannot show.
      - medium
      - The plan states the latency the swap figure assumes and the bound, and the integration notes pass both on.
-     - r11_latency100
+     - latency100
    * - C1
      - An outgoing image of 16 KB of accumulators and scratchpad 0x10000 to 0x1BFFF, an incoming one of 16 KB of accumulators and 0x0C000 to 0x17FFF, both cut at 32 KB. Restore engine 1 writes 0x10000 while save engine 0 is still on the accumulators, so a same-unit check passes it, and save engine 0 reads the overwritten bytes later under a matching CRC.
      - high
      - A restore write waits until its word lies outside the remaining (unit, word) interval of every running save engine, with reads in flight counted as unread. This rule across units replaces the plan's same-unit check.
-     - r1_ordering with this layout, checking that each word is read before it is written
+     - ordering with this layout, checking that each word is read before it is written, and the ordering model (doc/models.rst)
    * - C2
      - A second PREEMPT queued behind the first drains the units right after the release, before they have fetched the restored counters, so the old tenant's counters are saved into the new tenant's slot. No CRC covers loop state.
      - high
      - A PREEMPT answers BUSY until the units have fetched all 24 counters since the last release, and the units must fetch them after each release. The plan had no such rule.
-     - control
+     - back_to_back
    * - C3
      - The asynchronous reset dropped a snapshot ready inside a live unit's setup window, and the reset synchronizer's falling output could make the first tree registers metastable, so units entered reset a cycle apart with a macro write in progress.
      - high
      - Reset assertion is synchronized as well as release. Port-open flops close the handshakes on a clock edge one cycle before the logic resets and open them one cycle after it leaves reset. This replaces the plan's asynchronous gating of the handshake outputs.
-     - r3_core_reset and r4_link_reset, with assertions that handshake outputs change only on clock edges and close before the logic resets
+     - core_reset and link_reset, with assertions that handshake outputs change only on clock edges and close before the logic resets
    * - C4
      - A core reset while a tenant runs froze the units without a drain, so its counters were never saved, and a resume then ran it on old counters without an error.
      - high
      - After a core reset the block stops issue and drains before it freezes. The interrupted run is lost, and save and RESUME are refused until a restore-only PREEMPT completes. The plan froze at reset and allowed a resume.
-     - r3_core_reset, reset while a tenant runs
+     - core_reset, reset while a tenant runs
    * - C5
      - Snapshot responses held valid through a core reset were taken after release and entered the next save under the same tag.
      - high
      - The units' snapshot interfaces cancel outstanding requests and responses on a core reset without clearing tenant state, finished while the reset is asserted. The plan had no rule for the snapshot side.
-     - r3_core_reset with unit models that hold responses over the reset
+     - core_reset, with unit models that cancel on reset and a stale response offered after it
    * - C6
      - A CRC_ERROR status waiting in the response FIFO for a credit was flushed by a management reset, and the controller waited for a status that never came.
      - high
      - Every completion status stays in the core domain until the link reports its last flit sent and is sent again after a management reset, so it may arrive twice. The plan held the status only for a swap still running.
-     - r4_link_reset, with the credits withheld before the reset
+     - link_reset, with the credits withheld before the reset, and the link model (doc/models.rst)
 
 One further finding was examined and not taken. It counted the clock insertion delay into the AXI output budget and found a violation at SS. Port budgets count from the mean clock arrival at the port registers, so the insertion cancels except for its derate. The finding did show that the insertion target was missing, and the plan now states it (section Clock tree).
+
+Known weaknesses
+----------------
+
+- The link confirms a held completion status when its last flit leaves the output register, not when the partner returns that flit's credit. The link model (doc/models.rst, counterexample ``link_mgmt_reset_last_status_flit``) shows that a management reset in the cycle that flit is on the wires loses it, because the partner is reset with the block. The window is one clk_mgmt cycle and the fix, confirming on the returned credit, is not made yet.
+- A save engine runs ahead of a layout in which a restore segment starts at words that another save engine has still to read (case C1). The rule keeps the data right but the swap then takes up to about 1,600 cycles (bench run ordering), so the 1,100-cycle figure holds for the workload's layout and not for every layout.
+- With a random extra snapshot read latency per read, an overlapped swap takes about 1,400 cycles, because responses of different tags wait behind one another in the shared response buffer. No specification figure covers it.
+
