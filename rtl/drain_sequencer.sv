@@ -66,6 +66,7 @@ module drain_sequencer (
   input  logic         swap_restore_crc_ok,
   input  logic         swap_axi_error,
   input  logic         swap_save_error,
+  input  logic         snp_write_busy,
 
   // CONTEXT TABLE
   output logic         invalidate,
@@ -74,7 +75,7 @@ module drain_sequencer (
 
   import tongs_pkg::*;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     RUN,
     DRAIN,
     FROZEN,
@@ -82,6 +83,7 @@ module drain_sequencer (
     STREAM,
     DESCRIPTOR,
     SEM_RESTORE,
+    SEM_WAIT,
     COMPLETE
   } phase_t;
 
@@ -221,6 +223,14 @@ module drain_sequencer (
 
         SEM_RESTORE: begin
           if (job_done) begin
+            phase <= SEM_WAIT;
+          end
+        end
+
+        // The tenant may run only once the units have taken its semaphores, not when the
+        // write has merely entered the snapshot port.
+        SEM_WAIT: begin
+          if (!snp_write_busy) begin
             phase <= COMPLETE;
           end
         end

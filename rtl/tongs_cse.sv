@@ -356,6 +356,7 @@ module tongs_cse
   logic         swap_restore_crc_ok;
   logic         swap_axi_error;
   logic         swap_save_error;
+  logic         snp_write_busy;
   logic         invalidate;
   logic [4:0]   invalidate_slot;
   logic [4:0]   swap_active_out;
@@ -418,6 +419,7 @@ module tongs_cse
     .swap_restore_crc_ok (swap_restore_crc_ok),
     .swap_axi_error      (swap_axi_error),
     .swap_save_error     (swap_save_error),
+    .snp_write_busy      (snp_write_busy),
     .invalidate          (invalidate),
     .invalidate_slot     (invalidate_slot)
   );
@@ -581,7 +583,6 @@ module tongs_cse
   logic                           axi_write_busy;
   logic                           axi_write_error;
   logic                           axi_read_error;
-  logic                           snp_write_busy;
 
   stream_scheduler #(
     .NUM_ENGINES (NUM_ENGINES)
