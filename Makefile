@@ -41,10 +41,10 @@ equivalence: $(EQUIVALENCE_PASS)
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) -j 4 --early $(PLACE_DEF)
 
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 bench:
-	signoff run $(CONFIG) -j 4 --only $(BENCH_CHECKS),mutants
+	signoff run $(CONFIG) -j 4 --only $(BENCH_CHECKS),coverage
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) -j 4

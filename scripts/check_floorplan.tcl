@@ -315,5 +315,20 @@ foreach net [$block getNets] {
 figure signal_layers "flow $place_min_layer to $place_max_layer, [llength [lsort -unique $high]] signal nets or pins above M7" \
   [expr {$place_max_layer eq "M7" && [llength $high] == 0}]
 
+# SUPPLY CONNECTIONS
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} { continue }
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || $net eq "" || [$net getName] ne $want} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+figure supply_pins "[llength $loose] supply pins off VDD or VSS [lrange $loose 0 2]" [expr {[llength $loose] == 0}]
+
 puts [expr {$misses ? "floorplan check: $misses misses" : "floorplan check: all targets met"}]
 exit [expr {$misses ? 1 : 0}]

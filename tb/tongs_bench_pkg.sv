@@ -67,11 +67,13 @@ package tongs_bench_pkg;
   bit stale_response_after_reset = '0;
   int stale_responses_offered = '0;
   int drain_ack_delay = 3;
+  int drain_ack_fall_delay = '0;                // cycles an acknowledge outlives its request, 0 for the usual delay
   int counter_fetch_delay = 12;
   int counter_fetch_gap = 2;
   bit counters_run = 1;
   bit probe_counter_after_reset = '0;
   bit probe_unit3 = '0;
+  bit probe_during_swap = '0;                   // loop-counter requests while a swap runs frozen
   int tx_credit_delay = 1;
   bit tx_credit_hold = '0;
   int rx_gap_percent = '0;
@@ -110,6 +112,8 @@ package tongs_bench_pkg;
   bit swap_expected = '0;                       // stream traffic is legal
   bit swap_save = '0;
   bit swap_restore = '0;
+  int swap_out_slot = -1;
+  int swap_in_slot = -1;
   range_list_t swap_out_ranges;
   range_list_t swap_in_ranges;
   longint unsigned swap_out_base = '0;
@@ -136,6 +140,7 @@ package tongs_bench_pkg;
   logic [511:0] expected_semaphores = '0;
   bit expected_semaphores_known = '0;
   int semaphore_writes = '0;
+  bit semaphore_offered = '0;                   // the write-back has been valid at the port
   int semaphore_reads = '0;
   logic [511:0] semaphores_read = '0;
   longint first_stream_cycle = '0;
@@ -225,6 +230,7 @@ package tongs_bench_pkg;
       for (longint unsigned word = in_base >> 6; word <= (in_base + swap_restore_length - 1) >> 6; word++)
         read_words[word] = '1;
     semaphore_writes = 0;
+    semaphore_offered = 0;
     semaphore_reads = 0;
     first_stream_cycle = -1;
     last_stream_cycle = -1;
@@ -248,6 +254,7 @@ package tongs_bench_pkg;
   bit fetch_expected = '0;
   int fetch_rounds = '0;
   int counter_responses_checked = '0;
+  int probes_during_swap = '0;
   int freeze_latencies_checked = '0;
   int axi_bursts_checked = '0;
   int snapshot_transfers_checked = '0;

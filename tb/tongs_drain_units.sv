@@ -30,6 +30,9 @@ module tongs_drain_units (
     int unit;
     int index;
     int slot;                              // slot whose counter is expected, -1 when unknown
+    int saved_slot;                        // slot whose loop state the swap may write first, -1 for none
+    int incoming_slot;                     // slot that may become current before the answer, -1 for none
+    bit probe;
   } request_t;
 
   logic [4:0] req_now;
@@ -84,7 +87,8 @@ module tongs_drain_units (
     for (int i = 0; i < 5; i++) begin
       if (req_now[i] != ack_now[i]) begin
         if (ack_countdown[i] <= 0)
-          ack_countdown[i] = 1 + random_below(drain_ack_delay);
+          ack_countdown[i] = (req_now[i] || drain_ack_fall_delay == 0) ? 1 + random_below(drain_ack_delay)
+                                                                         : drain_ack_fall_delay;
         ack_countdown[i]--;
         if (ack_countdown[i] == 0) begin
           case (i)
@@ -150,8 +154,29 @@ module tongs_drain_units (
         request.unit = 0;
         request.index = 1;
         request.slot = slot_loop_known[0] ? 0 : -1;
+        request.saved_slot = -1;
+        request.incoming_slot = -1;
+        request.probe = 1;
         in_flight.push_back(request);
         note("loop-counter request in the first cycle after the core port reopened");
+      end else if (probe_during_swap && swap_expected && freeze && !fetching) begin
+        // A swap writes the loop state of its outgoing slot and may make its incoming slot current,
+        // so either row may answer.
+        if (chance(40)) begin
+          request_t request;
+          request.unit = random_below(4);
+          request.index = random_below(8);
+          request.cycle = cycle;
+          request.slot = current_slot >= 0 && slot_loop_known[current_slot] ? current_slot : -1;
+          request.saved_slot = swap_out_slot == current_slot ? swap_out_slot : -1;
+          request.incoming_slot = swap_in_slot >= 0 && slot_loop_known[swap_in_slot] ? swap_in_slot : -1;
+          request.probe = 1;
+          lc_req_valid <= 1'b1;
+          lc_req_unit <= request.unit;
+          lc_req_index <= request.index;
+          in_flight.push_back(request);
+          probes_during_swap++;
+        end
       end else if (fetching && fetch_order.size() > 0) begin
         if (fetch_wait > 0) begin
           fetch_wait--;
@@ -162,6 +187,9 @@ module tongs_drain_units (
           request.index = pick == 100 ? 5 : pick % 8;
           request.cycle = cycle;
           request.slot = fetching && current_slot >= 0 && slot_loop_known[current_slot] ? current_slot : -1;
+          request.saved_slot = -1;
+          request.incoming_slot = -1;
+          request.probe = 0;
           lc_req_valid <= 1'b1;
           lc_req_unit <= request.unit;
           lc_req_index <= request.index;
@@ -183,12 +211,17 @@ module tongs_drain_units (
               fail("drn_lc", $sformatf("unit 3 returned %h, not 0", lc_rsp_data));
           end else if (request.slot >= 0) begin
             automatic logic [31:0] expected = loop_word(slot_loop[request.slot], request.unit, request.index);
-            if (lc_rsp_data !== expected)
+            automatic bit saved = request.saved_slot >= 0
+                                  && lc_rsp_data === loop_word(frozen_counters, request.unit, request.index);
+            automatic bit incoming = request.incoming_slot >= 0
+                                     && lc_rsp_data === loop_word(slot_loop[request.incoming_slot], request.unit,
+                                                                  request.index);
+            if (lc_rsp_data !== expected && !saved && !incoming)
               fail("drn_lc", $sformatf("counter %0d of unit %0d of slot %0d is %h, expected %h", request.index,
                                        request.unit, request.slot, lc_rsp_data, expected));
           end
           counter_responses_checked++;
-          if (fetching && request.unit < 3) begin
+          if (fetching && !request.probe && request.unit < 3) begin
             counters[request.unit * 8 + request.index] <= lc_rsp_data;
             counters_fetched++;
           end
@@ -219,6 +252,8 @@ module tongs_drain_units (
           fail("drain", "drn_dma_ld_req rose before the vector acknowledge");
         if (rose[4] && !(dma_ld_req && dma_ld_ack))
           fail("drain", "drn_dma_st_req rose before the DMA load acknowledge");
+        if ((rose & ack_now) != 0)
+          fail("drain", $sformatf("requests %b rose while their acknowledges %b were still high", rose, ack_now));
         if (freeze && !freeze_before && !(req_now == 5'b11111 && ack_now == 5'b11111))
           fail("drain", $sformatf("freeze rose with requests %b and acknowledges %b", req_now, ack_now));
         if (fell != 0 && !(req_now == 0 && freeze_before && !freeze))
@@ -246,6 +281,8 @@ module tongs_drain_units (
           drain_after_reset = 0;
         end
         if (!freeze && freeze_before) begin
+          if (swap_expected && swap_restore && release_slot >= 0 && !semaphore_offered)
+            fail("drain", "released before the semaphore write-back reached the snapshot port");
           release_count++;
           if (release_slot >= 0)
             current_slot = release_slot;

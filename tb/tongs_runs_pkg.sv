@@ -447,6 +447,8 @@ package tongs_runs_pkg;
                    slot_base[s.in_slot], expected_unit_words, expected_memory_words);
         plan_swap(s.save, s.restore, slot_ranges[s.out_slot], slot_base[s.out_slot], slot_ranges[s.in_slot],
                   slot_base[s.in_slot]);
+        swap_out_slot = s.save ? s.out_slot : -1;
+        swap_in_slot = s.restore ? s.in_slot : -1;
         expected_semaphores_known = s.restore && slot_semaphores_known[s.in_slot];
         expected_semaphores = slot_semaphores[s.in_slot];
         release_slot = (s.code == ST_SWAP_DONE && s.restore && !s.hold) ? s.in_slot : -1;
@@ -762,6 +764,20 @@ package tongs_runs_pkg;
           for (int i = 0; i < 8; i++)
             r.push_back(span(UNIT_SCRATCHPAD, 24'h002000 + i * 24'h50D, 24'h0C0 + i * 53));
         end
+        // Four-way cut of 4 KB: the second range ends on the last cut, and the last segment holds short ranges
+        // that each end in the low half of a word.
+        13: begin
+          r.push_back(span(UNIT_ACCUMULATOR, 24'h000123, 24'h0200));
+          r.push_back(span(UNIT_ACCUMULATOR, 24'h000A47, 24'h2E00));
+          for (int i = 0; i < 12; i++)
+            r.push_back(span(UNIT_SCRATCHPAD, 24'h010005 + i * 24'h100, 24'h004B));
+        end
+        14: begin
+          r.push_back(span(UNIT_ACCUMULATOR, 24'h0002C5, 24'h0061));
+        end
+        // Range count 0
+        15: begin
+        end
         default: begin
           r.push_back(span(UNIT_ACCUMULATOR, 24'h000000, 24'h1000));
           r.push_back(span(UNIT_SCRATCHPAD, 24'h008000, 24'h0800));
@@ -813,6 +829,28 @@ package tongs_runs_pkg;
       tenant_works(1);
       swap(1, 2, 1, 1, 0, 1, 100000);
       check_slot_rows(1);
+
+      // FOUR-WAY CUTS
+      setup_slot(3, layout(13), BASE_C, 23);
+      swap(2, 3, 0, 1);
+      tenant_works(3);
+      swap(3, 3, 1, 0);
+      check_slot_rows(3);
+      swap(3, 3, 0, 1);
+      query_now();
+
+      // SHORT AND EMPTY IMAGES
+      setup_slot(4, layout(14), BASE_D, 24);
+      setup_slot(5, layout(15), BASE_C + 40'h10000, 25);
+      tenant_works(3);
+      swap(3, 4, 1, 1);
+      tenant_works(4);
+      swap(4, 4, 1, 0);
+      check_slot_rows(4);
+      swap(4, 5, 0, 1);
+      swap(5, 5, 1, 0);
+      check_all_rows(5);
+      query_now();
     endtask
 
     static task test_reorder();
@@ -830,6 +868,7 @@ package tongs_runs_pkg;
       snp_latency[UNIT_ACCUMULATOR] = 3;
       snp_latency[UNIT_SCRATCHPAD] = 2;
       snp_latency_spread = 2;
+      probe_during_swap = 1;
       begin_run();
       setup_slot(10, layout(4), BASE_A, 41);
       setup_slot(11, layout(5), BASE_B, 42);
@@ -843,6 +882,8 @@ package tongs_runs_pkg;
       query_now();
       swap(11, 10, 0, 1);
       query_now();
+      if (probes_during_swap == 0)
+        fail("bench", "no loop-counter request was made during a swap");
     endtask
 
     static task test_latency100();
@@ -888,7 +929,10 @@ package tongs_runs_pkg;
                      w_bursts_done - b_received, r_beats_open));
       stale_response_after_reset = 1;
       probe_counter_after_reset = 1;
+      // The drain acknowledges outlast the reset, so the first drain after it must wait for each one to fall.
+      drain_ack_fall_delay = 150;
       core_reset_link_drained(60, 0.61);
+      drain_ack_fall_delay = 0;
       stale_response_after_reset = 0;
 
       // New swap at once: slot 12 made valid again and restored.
@@ -1188,8 +1232,23 @@ package tongs_runs_pkg;
         words.push_back(64'h0);
         words.push_back(64'h0);
         command(words, e, tag);
+
+        // Packets past four flits are cut to four, answered once, and their other flits credited back.
+        words.delete();
+        e = expectation("CTX_WRITE of six flits", ST_BAD_LENGTH);
+        words.push_back(command_header(OP_CTX_WRITE, 8'h0, 5'd2, 5'd0, 3'b000));
+        for (int i = 1; i < 6; i++)
+          words.push_back(64'hBAD0_0000_0000_0000 | i);
+        command(words, e, tag);
+        words.delete();
+        e = expectation("QUERY of eleven flits", ST_BAD_LENGTH);
+        words.push_back(command_header(OP_QUERY, 8'h0, 5'd0, 5'd0, 3'b000));
+        for (int i = 1; i < 11; i++)
+          words.push_back(64'h0);
+        command(words, e, tag);
       end
       query_now();
+      wait_partner_credits(200);
       check_slot_rows(2);
 
       // CRC MISMATCH

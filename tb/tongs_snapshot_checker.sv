@@ -113,6 +113,8 @@ module tongs_snapshot_checker (
       write_waiting = wr_valid && !wr_ready;
       read_held = {rd_req_unit, rd_req_addr, rd_req_tag};
       write_held = {wr_unit, wr_addr, wr_data, wr_strb};
+      if (wr_valid && wr_unit == UNIT_SEMAPHORE)
+        semaphore_offered = 1;
 
       // Writes go first: a write in the same cycle as a response was issued before the response was seen.
       if (wr_valid && wr_ready)
