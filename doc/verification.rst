@@ -1,0 +1,46 @@
+Verification
+============
+
+The block is verified by one self-checking testbench of the top level, ``tongs_cse_tb``, written from the interface note and the plan by engineers who did not write the RTL. Its scoreboard is the reference model ``tongs_model``, a SystemVerilog package that computes image layouts, segment cuts, CRC-32 values, the expected memory and unit contents after each swap, the expected status packets and the refusal order of the interface note. The sign-off command builds the bench in Verilator and runs it on the RTL, on the synthesized netlist and on the final netlist.
+
+Every run checks the AXI4 rules and fixed fields, the burst rules of each segment, that each image byte is written exactly once, the snapshot protocol with its tags and strobes, the ordering rule of every restore write against the save reads, the four-phase drain handshakes and both latency limits, and that handshake outputs change only on a clock edge and stay closed while the logic behind them is in reset. A run fails if it did not time a freeze, a loop-counter response, an AXI burst and a snapshot transfer.
+
+Runs
+----
+
+========================  =======================================================================================================
+run                       what it covers
+========================  =======================================================================================================
+``workload``              the swap workload: 64 KB saved while 64 KB are restored, tenants sharing the accumulators and one scratchpad range, memory read latency 8, ready always high; prints ``FIGURE swap_cycles``
+``ordering``              review rows R1 and C1: shared and split layouts and the C1 layout, with the scoreboard of reads before writes
+``ready_random``          R2: random ready and gaps on every AXI and snapshot channel; small, empty and four-way cut images in every direction
+``reorder``               R5: a memory that reorders bursts across IDs and adds random latency per burst
+``unit_latency``          R6 and R7: units answering in 3 and 2 cycles with tags out of order, unaligned ranges over many 4 KB pages, loop-counter requests during swaps
+``latency100``            R11: the workload at a memory read latency of 100 cycles
+``core_reset``            R3, C3, C4 and C5: a core reset in mid-swap with AW, W, R and B outstanding, acknowledges held high over the reset, stale snapshot responses, restore-only recovery, an access in the first cycle after the port reopens
+``link_reset``            R4 and C6: each reset alone in mid-packet with the response FIFO full and credits withheld, credits back to 8, replayed completion status
+``control``               per-slot clears and context writes racing a swap, PREEMPT during a swap, CRC mismatch, RESUME and hold rules, bad opcodes and over-long packets, every refusal
+``back_to_back``          C2: a PREEMPT is BUSY until all 24 restored counters are fetched, and the next save stores the restored counters
+``axi_error``             error responses on B and on R, their outcome for the save and the restore, and a CTX_READ of every row
+========================  =======================================================================================================
+
+All eleven runs pass. Together they take about 1.2 s of simulation in Verilator. The workload gives 1,052 swap cycles and the run at 100 cycles of latency 1,144.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutation check catches 28 of 30 general mutants and 18 of 20 in control logic (bars 26 and 14). Coverage over all runs is 100% of RTL lines and 99.6% of branches. These figures come from the sign-off command's own runs on the RTL committed with this note.
+
+The three branches that no run reaches are the else arm of the decoder's flit count, which cannot be taken because the link cuts every packet at four flits, and two arms of the snapshot unit that wait for a full snapshot port, which is always empty when the semaphores move. Four mutants survive, and we believe none of them can change an output.
+
+- The decoder's flit count reset stuck off. The decoder cannot pop while in reset, and its reset lasts until the FIFO flush has cleared the count.
+- Engine 3's aligner ``advance`` with ``pack`` stuck. ``advance`` is used only while restoring, when ``pack`` is already 0.
+- The scheduler's restore CRC register taking intermediate fold values. It holds the final value by the time the completion reads it.
+- Engine 3's W kill with both pipeline stages taken as full. With both stages empty the restart address is the one the engine already holds.
+
+What was not run
+----------------
+
+- The bench checks that the semaphore write-back has been offered at the snapshot port before a release. The stricter rule, that the units have taken it, holds in the design but is not yet checked by the bench.
+- The gate-level runs of the bench on the synthesized and final netlists are part of the whole sign-off run and have not been run yet.
+- Random snapshot latency per read is not measured against a cycle limit, since the specification gives none.
