@@ -202,7 +202,9 @@ module axi_manager #(
   assign axi_wvalid = w_out_valid & port_open;
   assign axi_wdata = w_out_data[576:65];
   assign axi_wstrb = w_out_data[64:1];
-  assign axi_wlast = w_out_data[0];
+
+  // The data stage has no reset, so last is qualified to stay known while W is idle.
+  assign axi_wlast = w_out_data[0] & w_out_valid;
 
   // WRITE RESPONSE
   logic       b_valid;

@@ -150,6 +150,7 @@ module mgmt_link (
       sending <= 1'b0;
       tx_credits <= 4'd8;
       mgmt_tx_valid <= 1'b0;
+      mgmt_tx_last <= 1'b0;
     end
     else begin
       if (rsp_pop) begin
@@ -157,6 +158,7 @@ module mgmt_link (
       end
       tx_credits <= tx_credits + {3'd0, tx_credit_q} - {3'd0, rsp_pop};
       mgmt_tx_valid <= rsp_pop;
+      mgmt_tx_last <= rsp_pop & rsp_last;
     end
   end
 
@@ -169,7 +171,6 @@ module mgmt_link (
 
   always_ff @(posedge tx_clk) begin
     mgmt_tx_data <= rsp_data;
-    mgmt_tx_last <= rsp_last;
   end
 
 endmodule
