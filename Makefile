@@ -25,7 +25,7 @@ PLACE_DEF := $(BUILD)/place/placed.def
 FINAL_DEF := $(BUILD)/final/final.def
 FINAL_GDS := $(BUILD)/final/final.gds
 
-include tools/synth.mk tools/layout.mk
+include tools/synth.mk tools/layout.mk tools/checks.mk
 
 # STAGES
 # The layout include gives floorplan, pdn, scan and place.
@@ -49,12 +49,15 @@ bench:
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) -j 4
 	$(MAKE) --no-print-directory layout_check
+	openroad -exit -no_splash scripts/vt_share.tcl
+	$(MAKE) --no-print-directory shift_sim SHIFT_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory xcheck
 
 # CI
 # Every step runs even after another fails, so one run lists all that fails. The bench runs beside the
 # layout, and equivalence and the early sign-off share the placed DEF.
 CI_DIR := build/ci
-CI_STEPS := ci-bench place equivalence early layout_check
+CI_STEPS := ci-bench xcheck place equivalence early layout_check
 
 ci:
 	rm -rf $(CI_DIR)
