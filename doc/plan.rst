@@ -279,4 +279,12 @@ The first synthesis gave twice the planned cell count. The stream engines hold a
 RTL freeze
 ----------
 
-The RTL freeze has not been declared yet. We declare it when the figures above come from the first synthesis and placement, the outline is computed from them and joins the locked limits as the goal on ``die_area_um2``, and every bench run passes or stands as a listed miss. After the freeze a change to the RTL or the scripts is made as an ECO, and a change to the architecture is reviewed again first.
+We declared the RTL freeze on the RTL of the commit that keeps ``axi_wlast`` and ``mgmt_tx_last`` known after reset, once every bench run passed, the mutation and coverage bars were met and the four-state reset check passed. Its synthesis gives 109,816 cells with 33,782 flops and 20,889 um2 of cells counted at their scan twins. The outline that 54% utilization gives is fixed from it:
+
+==============================  ===================================================
+die                             327.672 x 218.430 um (71,573 um2)
+core                            323.352 x 214.110 um, 68,657 um2 less the keep-out
+keep-out centre                 (251.478, 131.220) um from the die origin
+==============================  ===================================================
+
+The outline joins the sign-off configuration as a goal on ``die_area_um2``. After the freeze a change to the RTL needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen design's database.
