@@ -41,10 +41,10 @@ equivalence: $(EQUIVALENCE_PASS)
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) -j 4 --early $(PLACE_DEF)
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 bench:
-	signoff run $(CONFIG) -j 4 --only $(BENCH_CHECKS),coverage
+	signoff run $(CONFIG) -j 4 --only $(BENCH_CHECKS)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) -j 4
