@@ -9,12 +9,15 @@ LAYOUT_COMMON := flow/settings.tcl
 
 export NETLIST FUNC_SDC
 
-.PHONY: floorplan pdn scan place layout_check layout_picture
+.PHONY: floorplan pdn scan place cts route final layout_check layout_picture final_picture clock_report power_sources
 
 floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn/pdn.odb
 scan: $(LAYOUT_DIR)/scan/scan.odb
 place: $(LAYOUT_DIR)/place/placed.odb
+cts: $(LAYOUT_DIR)/cts/cts.odb
+route: $(LAYOUT_DIR)/route/route.odb
+final: $(LAYOUT_DIR)/final/final.def $(LAYOUT_DIR)/final/final.gds
 
 # Each stage has a stamp of its inputs' content, like synthesis. A stage takes the previous one's
 # database but is stamped on its DEF, which is written in the same step and carries no date.
@@ -46,8 +49,43 @@ $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_DIR)/place/placed.def &: $(LAYOUT_DIR)/p
 	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
 	  $(LAYOUT_TOOL) -exit flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 
+$(LAYOUT_DIR)/cts/inputs.sha: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place/placed.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_DIR)/cts/cts.def &: $(LAYOUT_DIR)/cts/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+
+$(LAYOUT_DIR)/route/inputs.sha: flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/cts/cts.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/route/route.odb $(LAYOUT_DIR)/route/route.def &: $(LAYOUT_DIR)/route/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+
+# The final database, DEF and netlist come from the router's session; the GDS is merged by KLayout.
+$(LAYOUT_DIR)/final/inputs.sha: flow/final.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/route/route.def FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version; klayout -v)
+
+$(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.def $(LAYOUT_DIR)/final/$(DESIGN).v &: $(LAYOUT_DIR)/final/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+
+$(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ > $(@D)/merge_gds.log 2>&1 || (tail -20 $(@D)/merge_gds.log; exit 1)
+
+# Sign-off feeds each bump where its M9 straps cross its pad; the list is committed with this generator.
+power_sources: $(LAYOUT_DIR)/pdn/pdn.def
+	openroad -exit -no_splash scripts/bump_sources.tcl
+
+clock_report: $(LAYOUT_DIR)/cts/cts.def
+	laypnr -exit scripts/clock_report.tcl
+
 layout_check: $(LAYOUT_DIR)/place/placed.def
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
 layout_picture: $(LAYOUT_DIR)/place/placed.def
 	$(PYTHON_EXE) flow/picture.py $< $(LAYOUT_DIR)/place/layout.png
+
+final_picture: $(LAYOUT_DIR)/final/final.def
+	$(PYTHON_EXE) flow/picture.py $< $(LAYOUT_DIR)/final/layout.png
