@@ -55,12 +55,24 @@ set_output_delay {*}$mgmt -max 1000 $mgmt_out
 set_output_delay {*}$mgmt -min 0 $mgmt_out
 
 # Scan, east
-set scan_in [get_ports -filter "direction == input" scan_*]
+# Chain 0 starts on the clk_mgmt flops and crosses to clk_core through its lockup latch, so its input
+# is timed on clk_mgmt. Every chain ends on clk_core flops.
+set scan_in_mgmt [get_ports {scan_in[0]}]
+set scan_in_core [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+  scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set scan_out [get_ports -filter "direction == output" scan_*]
-set_input_delay {*}$core -max 500 $scan_in
-set_input_delay {*}$core -min 0 $scan_in
+set_input_delay {*}$mgmt -max 500 $scan_in_mgmt
+set_input_delay {*}$mgmt -min 0 $scan_in_mgmt
+set_input_delay {*}$core -max 500 $scan_in_core
+set_input_delay {*}$core -min 0 $scan_in_core
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 500 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
+# The tester holds scan_en low in functional operation and the shift mode times its paths, at 10 ns.
+# Its tree to 35,000 scan enables and clock-gate test enables cannot meet a 500 ps functional budget
+# and needs none.
+set_case_analysis 0 [get_ports scan_en]
 
 # RESETS
 # Zero delays only make the pins startpoints of the bound below

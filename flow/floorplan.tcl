@@ -105,23 +105,31 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 
   # MACRO PLACEMENT
+  # Stacked macros stand a small gap apart, since the pins at the top of the lower one and at the foot
+  # of the upper one lie on the same M4 tracks; the gap is blocked for cells.
+  set gap [expr {$fp_stack_gap / 2.0}]
   foreach engine {0 1 2 3} {
     set orient [lindex $fp_engine_orient $engine]
+    set x [lindex $engine_x $engine]
     place_macro -macro_name [[dict get $engine_macros $engine lo] getName] -orientation $orient \
-      -location [list [lindex $engine_x $engine] [expr {$core_cy - $engine_h}]]
+      -location [list $x [expr {$core_cy - $gap - $engine_h}]]
     place_macro -macro_name [[dict get $engine_macros $engine hi] getName] -orientation $orient \
-      -location [list [lindex $engine_x $engine] $core_cy]
+      -location [list $x [expr {$core_cy + $gap}]]
+    create_blockage -region [list $x [expr {$core_cy - $gap}] [expr {$x + $engine_w}] [expr {$core_cy + $gap}]]
   }
-  place_macro -macro_name [[dict get $ctx_macros 0] getName] -orientation R0 -location [list $ctx_x [expr {$core_cy - $ctx_h}]]
-  place_macro -macro_name [[dict get $ctx_macros 1] getName] -orientation R0 -location [list $ctx_x $core_cy]
-  place_macro -macro_name [[dict get $sem_macros 0] getName] -orientation MY -location [list $sem_x $core_cy]
-  place_macro -macro_name [[dict get $sem_macros 1] getName] -orientation MY -location [list $sem_x [expr {$core_cy + $sem_h}]]
+  place_macro -macro_name [[dict get $ctx_macros 0] getName] -orientation R0 -location [list $ctx_x [expr {$core_cy - $gap - $ctx_h}]]
+  place_macro -macro_name [[dict get $ctx_macros 1] getName] -orientation R0 -location [list $ctx_x [expr {$core_cy + $gap}]]
+  create_blockage -region [list $ctx_x [expr {$core_cy - $gap}] [expr {$ctx_x + $ctx_w}] [expr {$core_cy + $gap}]]
+  set sem_y [expr {$core_cy + $gap + $sem_h}]
+  place_macro -macro_name [[dict get $sem_macros 0] getName] -orientation MY -location [list $sem_x [expr {$core_cy + $gap}]]
+  place_macro -macro_name [[dict get $sem_macros 1] getName] -orientation MY -location [list $sem_x [expr {$sem_y + 2.0 * $gap}]]
+  create_blockage -region [list $sem_x $sem_y [expr {$sem_x + $sem_w}] [expr {$sem_y + 2.0 * $gap}]]
   foreach inst $macros { $inst setPlacementStatus FIRM }
 
   # KEEP-OUT
-  # Centred in the channel between engines 2 and 3, north of the core centre, on the site grid.
+  # In the channel between engines 2 and 3, north of the core centre, on the site grid.
   set half [expr {$fp_keepout_size / 2.0}]
-  set keepout_cx [expr {round(($ch23_lx + $ch23_ux) / 2.0 / $site_width) * $site_width}]
+  set keepout_cx [expr {round(($ch23_lx + $fp_keepout_channel_share * ($ch23_ux - $ch23_lx)) / $site_width) * $site_width}]
   set keepout_cy [expr {round(($core_cy + $fp_keepout_north) / $row_height) * $row_height}]
   set keepout [list [expr {$keepout_cx - $half}] [expr {$keepout_cy - $half}] [expr {$keepout_cx + $half}] [expr {$keepout_cy + $half}]]
   create_blockage -region $keepout
@@ -176,6 +184,24 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 set die [$block getDieArea]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, keep-out centre (%.3f %.3f)" \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [expr {double([$die dx]) / [$die dy]}] $keepout_cx $keepout_cy]
+
+# PIN EDGE STRIPS
+# Each stage macro brings 512 data pins out on M4, one on every track, along its pin edge. A soft
+# blockage keeps the placer's cells off a strip beside that edge, so that the pins' wires have room to
+# turn before they meet the cells' own pins.
+foreach engine {0 1 2 3} {
+  foreach half {lo hi} {
+    set box [[dict get $engine_macros $engine $half] getBBox]
+    if {[lindex $fp_engine_orient $engine] eq "MY"} {
+      set edge [expr {[$box xMax] / double($dbu)}]
+      set strip [list $edge [expr {[$box yMin] / double($dbu)}] [expr {$edge + $fp_pin_edge_strip}] [expr {[$box yMax] / double($dbu)}]]
+    } else {
+      set edge [expr {[$box xMin] / double($dbu)}]
+      set strip [list [expr {$edge - $fp_pin_edge_strip}] [expr {[$box yMin] / double($dbu)}] $edge [expr {[$box yMax] / double($dbu)}]]
+    }
+    create_blockage -region $strip -soft
+  }
+}
 
 # PINS
 constrain_pin_sides

@@ -35,12 +35,15 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
 
-# M5 and M6 straps, doubled in a band around the keep-out
+# M5 and M6 straps, M5 doubled in a band around the keep-out
+# M6 is the only horizontal layer over the stage macros, whose pin edges it must also serve, so its
+# straps keep the plain pitch there.
 foreach {layer setting low high centre} [list M5 $pdn_m5 $core_lx $core_ux $keepout_cx M6 $pdn_m6 $core_ly $core_uy $keepout_cy] {
   set width [dict get $setting width]
   set spacing [dict get $setting spacing]
   set pitch [dict get $setting pitch]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4.0}]
+  if {$layer ne "M5"} { continue }
   set first [expr {ceil(($centre - $pdn_dense_reach - $low - $pitch * 0.75) / $pitch) * $pitch + $pitch * 0.75}]
   set count [expr {int(2.0 * $pdn_dense_reach / $pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $first -number_of_straps $count
@@ -60,11 +63,13 @@ foreach {layer low centre} [list M8 $core_ly $keepout_cy M9 $core_lx $keepout_cx
   }
 }
 
-# M7 carries only the landings of the M6 to M8 via stacks.
+# M8 comes down to the M5 straps where it crosses them, so that M7 carries only the landings of those
+# stacks. M6 and M8 both run east to west: joined directly, they share a row of vias wherever a strap of
+# one lies over a strap of the other, which closed M7 across the whole width of the die.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $pdn_cut_pitch_m6_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 # MACRO GRID

@@ -2,6 +2,11 @@ source flow/settings.tcl
 read_libraries
 read_db $build_dir/scan/scan.odb
 read_sdc $func_sdc
+# Clock gates take scan_en on their test enables and are clocked ahead of their registers once the
+# tree is built. Placement bounds those paths by the period less that lead, so that repair gives the
+# gates a short branch of the scan enable tree.
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+set_max_delay [expr {1000 - $place_clock_gate_lead}] -from [get_ports scan_en] -to [get_pins -of_objects $clock_gates -filter "name == SE"]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $place_min_layer-$place_max_layer -clock $place_clock_min_layer-$place_max_layer
 set_global_routing_layer_adjustment $place_min_layer-$place_max_layer $place_layer_adjustment
@@ -9,6 +14,8 @@ set_global_routing_layer_adjustment $place_min_layer-$place_max_layer $place_lay
 # GLOBAL PLACEMENT
 # Incremental from the scan stage, so that chains and scan enable groups stay local.
 global_placement -timing_driven -incremental -density $place_density
+# Every switching port gets a buffer of its own, which also leaves hold repair a net to pad.
+buffer_ports -buffer_cell $scan_port_buffer_master
 estimate_parasitics -placement
 repair_design
 
@@ -40,4 +47,5 @@ foreach clock {clk_core clk_mgmt} {
 puts [format "place: worst setup slack %.1f ps, total negative slack %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 
 # CONGESTION
+foreach {layer adjustment} $route_layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt

@@ -18,10 +18,19 @@ foreach vt $vt_tags {
   }
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
+set fast_libs {}
+foreach vt $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_2*.lib.gz]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+# The SRAMs have a typical view only, which serves both corners under the SDC's macro derate.
 set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
 foreach macro $macro_masters {
   lappend cell_lefs $platform_dir/lef/$macro.lef
   lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
+  lappend fast_libs $platform_dir/lib/NLDM/$macro.lib
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set site asap7sc7p5t
@@ -38,8 +47,15 @@ set fp_engine_orient {MY R0 MY R0}     ;# engines 0..3, pairs face a shared chan
 # Engine macros by instance path, g_engine[N].u_engine.u_stage_lo.u_mem and similar, brackets escaped or not
 set fp_engine_macro_pattern {_engine\\?\[(\d+)\\?\]\..*\mu_stage_(lo|hi)\M}
 # West to east: channel weights share what the macros leave of the core width.
-set fp_channel_weight {west 1.0 sem 0.6 ch01 1.1 ch23 1.1 east 0.8}
+# Engine channels carry the 512 data pins of each macro edge and their registers, so they take the
+# width that the east strip and the semaphore channel do not use. Engine 2 shares its side of the
+# keep-out with the through traffic of the middle of the die, so the keep-out sits east of the centre
+# of its channel.
+set fp_channel_weight {west 0.8 sem 0.45 ch01 1.4 ch23 1.65 east 0.3}
+set fp_keepout_channel_share 0.56      ;# keep-out centre across the channel of engines 2 and 3, west to east
 set fp_macro_halo 1.08
+set fp_stack_gap 0.54                  ;# um between stacked macros, two rows
+set fp_pin_edge_strip 3.0              ;# um of soft placement blockage beside each stage macro's pin edge
 set fp_tap_master TAPCELL_ASAP7_75t_L
 set fp_tap_distance 25
 set fp_pin_hor_layer M4
@@ -60,7 +76,7 @@ set pdn_dense_reach 36.0               ;# half-width of the band of doubled M5 a
 set pdn_top {width 1.6 spacing 3.4}    ;# M8 and M9, two VDD/VSS pairs under each bump row and column
 set pdn_bump_pitch 45.0
 set pdn_bump_pad 20.0
-set pdn_cut_pitch_m6_m8 {0.34 0.08}
+set pdn_cut_pitch_m5_m8 {0.34 0.08}
 set pdn_cut_pitch_m8_m9 0.114
 set pdn_m8_res 8.4e-3
 set pdn_m9_res 8.9e-3
@@ -86,12 +102,36 @@ set place_clock_min_layer M4
 set place_layer_adjustment 0.25
 set place_setup_margin 0
 set place_report_paths 20
+set place_clock_gate_lead 150           ;# ps, by which the tree clocks the gates ahead of their registers
+
+# CLOCK TREE AND REPAIR
+set cts_wire_layer M5
+set repair_setup_margin 0
+set repair_hold_margin 5
+
+# ROUTING
+set route_min_layer M2
+set route_max_layer M7
+# Cell pins crowd M2 to M4; above them the reserve for detailed routing can be smaller.
+set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set fill_masters [concat {*}[lmap vt $vt_tags {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 
 # LIBRARIES AND DESIGN
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }
   foreach lib $::slow_libs { read_liberty $lib }
+  set_dont_use $::dont_use
+  set_thread_count $::thread_count
+}
+
+# Setup at SS and hold at FF, for the stages from the clock tree on
+proc read_corner_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  define_corners slow fast
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
   set_dont_use $::dont_use
   set_thread_count $::thread_count
 }

@@ -9,11 +9,19 @@ run        stage reached    WNS (ps)    TNS (ns)    hold (ps)   overflow        
 =========  ===============  ==========  ==========  ==========  ==============  =========  ===========
 synth-1_   synthesis        -82.6       -8.27       not timed   n/a             n/a        18,368
 place-1_   global route     +17.4       0.00        -10.0       6,858 edges     n/a        22,234
+cts-1_     clock tree       +27.3       0.00        +2.6 (FF)   n/a             n/a        not taken
+route-1_   global route     -92.1       -4.78       +3.3 (FF)   335 edges       n/a        not taken
+route-2_   final            -18.1       -0.13       +2.8 (FF)   374 edges       0          26,969
 =========  ===============  ==========  ==========  ==========  ==============  =========  ===========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
-Overflow counts the gcell edges whose global-route demand exceeds the capacity left by the flow's 25%
-layer adjustment.
+Overflow counts the gcell edges whose global-route demand exceeds the capacity left by the flow's layer
+adjustment, 25% until route-1 and then 25% on M2 to M4 and 15% on M5 to M7. From the clock tree on,
+slacks leave out the paths of ``flow/exceptions.tcl``; route-1 and cts-1 are on global routes and on
+placement parasitics, route-2 on the router's extraction.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
+.. _route-1: route-1.rst
+.. _cts-1: cts-1.rst
+.. _route-2: route-2.rst

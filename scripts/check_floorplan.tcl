@@ -85,7 +85,13 @@ if {$keepout ne {}} {
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        set layer [expr {[$sbox isVia] ? [[$sbox getBlockVia] getBottomLayer] : [$sbox getTechLayer]}]
+        if {![$sbox isVia]} {
+          set layer [$sbox getTechLayer]
+        } elseif {[$sbox getBlockVia] ne "NULL"} {
+          set layer [[$sbox getBlockVia] getBottomLayer]
+        } else {
+          set layer [[$sbox getTechVia] getBottomLayer]
+        }
         if {$layer ne "NULL" && [$layer getRoutingLevel] <= 8 && [overlaps $sbox $keepout]} { incr wires }
       }
     }

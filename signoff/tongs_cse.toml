@@ -1,4 +1,4 @@
-include = "signoff/tongs_cse.limits.toml"
+include = ["signoff/tongs_cse.limits.toml", "signoff/tongs_cse.sources.toml"]
 design = "design.json"
 patience = 2
 

@@ -1,0 +1,189 @@
+source flow/settings.tcl
+read_corner_libraries
+read_db $build_dir/place/placed.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $place_clock_min_layer-$route_max_layer
+foreach {layer adjustment} $route_layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the SRAMs a tree of their own, balanced against nothing. They are taken
+# off here and hung on the register tree below, ahead of the flops that drive them.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
+  set iterm [$inst findITerm clk]
+  set macro_clock_net($inst) [$iterm getNet]
+  $iterm disconnect
+}
+
+# TREES
+# SLVT cells take about a fifth off the insertion delay of LVT ones at SS, for about 2,000 cells of the
+# share of 32%. BUFx12f at the root and in the trunks is faster than BUFx16f and BUFx24 on their loads.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer BUFx12f_ASAP7_75t_SL
+set max_skew 25                        ;# ps, of the 30 that the tree may have at SS, leaving 5 for routing
+set max_slew 80                        ;# ps at SS, under 60 at the typical corner where the limit is judged
+# Clock gates are copied down to their register groups, so that their enables keep most of the cycle.
+# The two clocks are asynchronous, so neither tree waits for the other.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew \
+  -clone_clock_gates -no_tree_balance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Late arrival at a pin, at the slow corner.
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {[regexp {\(clk_core \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} { return $late }
+  return {}
+}
+
+# Flops whose outputs reach an instance's inputs through buffers and inverters only.
+proc input_flops {inst} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL" && $net ne ""} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} { break }
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$source findITerm A] getNet]
+      } else {
+        if {[regexp {^(SDF|DFF)} $master]} { lappend flops $source }
+        break
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Ungated nets of the clk_core tree, from the port down to the clock gates, with their drivers.
+set tree_nets {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {$pending ne {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  dict set tree_nets $net [expr {$driver eq "NULL" || $driver eq "" ? "" : $driver}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} { continue }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|CKINV|INV)} [[$load getMaster] getName]]} {
+      foreach out [$load getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" && [$out getNet] ne ""} { lappend pending [$out getNet] }
+      }
+    }
+  }
+}
+set net_arrival {}
+dict for {net driver} $tree_nets {
+  if {$driver eq ""} { continue }
+  set arrival [late_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  if {$arrival ne {}} { dict set net_arrival $net $arrival }
+}
+
+# Each SRAM gets a buffer at its clock pin, fed from the nearest tree net that arrives early enough
+# for the buffer to land the edge the lead ahead of the mean arrival at its driving flops.
+set macro_buffer BUFx4_ASAP7_75t_SL
+set macro_buffer_delay 15.0
+set macro_lead 20                      ;# ps, least lead of an SRAM clock over the flops that drive it
+foreach inst $macros {
+  set flops [input_flops $inst]
+  set arrivals {}
+  foreach flop [lrange $flops 0 63] {
+    set arrival [late_arrival [get_pins -quiet "[$flop getName]/CLK"]]
+    if {$arrival ne {}} { lappend arrivals $arrival }
+  }
+  if {$arrivals eq {}} { error "cts: no clocked flop drives [$inst getName]" }
+  set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set target [expr {$flop_mean - $macro_lead - $macro_buffer_delay}]
+
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  dict for {net arrival} $net_arrival {
+    if {$arrival > $target || $arrival < $target - 60.0} { continue }
+    set driver [dict get $tree_nets $net]
+    if {$driver eq ""} { continue }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  if {$best eq {}} {
+    # No net in the window: take the latest that is still early enough.
+    dict for {net arrival} $net_arrival {
+      if {$arrival <= $target && ($best eq {} || $arrival > [dict get $net_arrival $best])} { set best $net }
+    }
+  }
+  [$inst findITerm clk] connect $best
+  # The pins face west in R0 and east in MY; the buffer stands just outside the macro's halo.
+  if {[$inst getOrient] in {MY R180}} {
+    set x [expr {[[$inst getBBox] xMax] / double($dbu) + 1.5}]
+  } else {
+    set x [expr {[[$inst getBBox] xMin] / double($dbu) - 2.5}]
+  }
+  set location [list $x [expr {$pin_y / double($dbu)}]]
+  set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+    -location $location -buffer_name ${base}_clock -net_name ${base}_clock
+
+  # The wire to a far net can eat the lead, so the buffer moves up the tree until the lead holds.
+  set feed [[[[[$inst findITerm clk] getNet] getFirstOutput] getInst] findITerm A]
+  for {set step 0} {$step < 4} {incr step} {
+    estimate_parasitics -placement
+    set lead [expr {$flop_mean - [late_arrival [get_pins "[$inst getName]/clk"]]}]
+    if {$lead >= $macro_lead} { break }
+    set driver [[$feed getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { break }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {![dict exists $tree_nets $parent]} { break }
+    $feed disconnect
+    $feed connect $parent
+  }
+  puts [format "cts: %s clock from %s, lead %.1f ps over its driving flops at %.1f ps" [$inst getName] \
+    [[$feed getNet] getName] $lead $flop_mean]
+}
+global_connect
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING AND HOLD REPAIR
+# Setup is judged at SS and hold at FF; the SRAM inputs carry the macros' own 50 ps hold.
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+detailed_placement
+check_placement
+save_stage cts cts
+
+# CLOCK TREE TIMING
+set report_dir $build_dir/cts
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+foreach scene {slow fast} {
+  foreach delay {max min} check {setup hold} {
+    puts [format "cts: worst %s slack at %s %.1f ps, total negative %.1f ps" $check $scene \
+      [worst_slack -$delay -scene $scene] [total_negative_slack -$delay -scene $scene]]
+  }
+}
+tee -file $report_dir/timing.rpt -quiet "report_checks -path_delay max -scene slow -group_path_count 20 -format summary"
+tee -file $report_dir/timing.rpt -append -quiet "report_checks -path_delay min -scene fast -group_path_count 20 -format summary"
+tee -file $report_dir/timing.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
