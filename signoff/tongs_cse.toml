@@ -27,6 +27,21 @@ model = ["rtl/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where scan chain 0 crosses from the clk_mgmt flops to the clk_core flops"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_arid", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "fixed AXI fields: one write ID and one read ID, 64-byte INCR beats, modifiable normal data accesses, and bursts of at most four beats"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid"]
+reason = "every write uses one ID and every read another, so responses are matched by order and their IDs carry nothing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mgmt_n"]
