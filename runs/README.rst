@@ -16,8 +16,9 @@ route-2_   final            -18.1       -0.13       +2.8 (FF)   374 edges       
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
 Overflow counts the gcell edges whose global-route demand exceeds the capacity left by the flow's layer
-adjustment, 25% until route-1 and then 25% on M2 to M4 and 15% on M5 to M7. From the clock tree on,
-slacks leave out the paths of ``flow/exceptions.tcl``; route-1 and cts-1 are on global routes and on
+adjustment, 25% until route-1 and then 25% on M2 to M4 and 15% on M5 to M7. From the clock tree to route-2,
+slacks leave out the paths of a flow-only exception file that the functional SDC has since replaced, by
+holding ``scan_en`` low by case analysis and timing chain 0's input on ``clk_mgmt``; route-1 and cts-1 are on global routes and on
 placement parasitics, route-2 on the router's extraction.
 
 .. _synth-1: synth-1.rst

@@ -1,5 +1,5 @@
 cts-1: clock trees, SRAM clocks and the scan enable
-==================================================
+===================================================
 
 The first clock tree stage, on the placed design of route-1's floorplan. It builds the trees of
 ``clk_core`` and ``clk_mgmt``, hangs the twelve SRAM clock pins on the register tree, sources the SDC

@@ -1,5 +1,5 @@
 route-1: global-route overflow at the engines' pin edges
-=======================================================
+========================================================
 
 The placed design of place-1 left 6,858 gcell edges over the router's adjusted capacity. We read the
 congestion report in 10 um bins and by layer, found two causes and fixed both in the floorplan and the
@@ -52,18 +52,18 @@ Fix
 Results
 -------
 
-=====================================================  ================  =================
-step                                                   overflow (edges)  setup WNS (ps)
-=====================================================  ================  =================
-committed floorplan and grid                           6,028             +3.0
-without the doubled M6 straps (route only)             5,347             not timed
-wider engine channels                                  3,719             +14.5
-and 15% reserve on M5 to M7 (route only)               698               not timed
-after the clock tree, before the grid fix              555               -226 at the route
-M8 joined to M5, before the clock tree                 163               not comparable
-keep-out at 56%, plain M6, edge strips, after the tree 325               -265 at the route
-the same after repair on global routes                 335               -92.1 at the route
-=====================================================  ================  =================
+======================================================  ================  ==================
+step                                                    overflow (edges)  setup WNS (ps)
+======================================================  ================  ==================
+committed floorplan and grid                            6,028             +3.0
+without the doubled M6 straps (route only)              5,347             not timed
+wider engine channels                                   3,719             +14.5
+and 15% reserve on M5 to M7 (route only)                698               not timed
+after the clock tree, before the grid fix               555               -226 at the route
+M8 joined to M5, before the clock tree                  163               not comparable
+keep-out at 56%, plain M6, edge strips, after the tree  325               -265 at the route
+the same after repair on global routes                  335               -92.1 at the route
+======================================================  ================  ==================
 
 Placement figures are with ideal clocks; the place stage's last rows include the flow's bound on the
 clock gates' test enables (cts-1). The overflow after the tree includes its buffers and the hold
