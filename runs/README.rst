@@ -12,6 +12,7 @@ place-1_   global route     +17.4       0.00        -10.0       6,858 edges     
 cts-1_     clock tree       +27.3       0.00        +2.6 (FF)   n/a             n/a        not taken
 route-1_   global route     -92.1       -4.78       +3.3 (FF)   335 edges       n/a        not taken
 route-2_   final            -18.1       -0.13       +2.8 (FF)   374 edges       0          26,969
+route-3_   final            -228.3      -25.86      -0.2 (FF)   0 edges         56         not taken
 =========  ===============  ==========  ==========  ==========  ==============  =========  ===========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -26,3 +27,4 @@ placement parasitics, route-2 on the router's extraction.
 .. _route-1: route-1.rst
 .. _cts-1: cts-1.rst
 .. _route-2: route-2.rst
+.. _route-3: route-3.rst
