@@ -76,3 +76,8 @@ reason = "the scan chains are stitched after global placement, so the RTL has th
 
 [power]
 workload = "test=workload"
+
+# Outline fixed at RTL freeze: 327.672 x 218.430 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 71574
