@@ -4,16 +4,17 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner unless a note says
 otherwise. Area is standard cells, without the 12 SRAMs (15,579 um2 by their Liberty).
 
-=========  ===============  ==========  ==========  ==========  ==============  =========  ===========
-run        stage reached    WNS (ps)    TNS (ns)    hold (ps)   overflow        DRC        area (um2)
-=========  ===============  ==========  ==========  ==========  ==============  =========  ===========
-synth-1_   synthesis        -82.6       -8.27       not timed   n/a             n/a        18,368
-place-1_   global route     +17.4       0.00        -10.0       6,858 edges     n/a        22,234
-cts-1_     clock tree       +27.3       0.00        +2.6 (FF)   n/a             n/a        not taken
-route-1_   global route     -92.1       -4.78       +3.3 (FF)   335 edges       n/a        not taken
-route-2_   final            -18.1       -0.13       +2.8 (FF)   374 edges       0          26,969
-route-3_   final            -228.3      -25.86      -0.2 (FF)   0 edges         56         not taken
-=========  ===============  ==========  ==========  ==========  ==============  =========  ===========
+==========  =============  =========  ========  =========  ===========  ==========  ==========
+run         stage reached  WNS (ps)   TNS (ns)  hold (ps)  overflow     DRC         area (um2)
+==========  =============  =========  ========  =========  ===========  ==========  ==========
+synth-1_    synthesis      -82.6      -8.27     not timed  n/a          n/a         18,368
+place-1_    global route   +17.4      0.00      -10.0      6,858 edges  n/a         22,234
+cts-1_      clock tree     +27.3      0.00      +2.6 (FF)  n/a          n/a         not taken
+route-1_    global route   -92.1      -4.78     +3.3 (FF)  335 edges    n/a         not taken
+route-2_    final          -18.1      -0.13     +2.8 (FF)  374 edges    0           26,969
+route-3_    final          -228.3     -25.86    -0.2 (FF)  0 edges      56          not taken
+signoff-1_  stopped        -717 (FF)  not read  +3.0 (FF)  n/a          unfinished  not taken
+==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
 Overflow counts the gcell edges whose global-route demand exceeds the capacity left by the flow's layer
@@ -28,3 +29,4 @@ placement parasitics, route-2 on the router's extraction.
 .. _cts-1: cts-1.rst
 .. _route-2: route-2.rst
 .. _route-3: route-3.rst
+.. _signoff-1: signoff-1.rst
