@@ -189,7 +189,8 @@ Power grid
 - Vertical M5 and horizontal M6 straps carry current down from M8 (horizontal) and M9 (vertical), which run under the bump rows and columns. M7 has only the via landings the stack needs. M5 straps also land on the macros' M4 power pins.
 - The straps are densest around the keep-out, where the missing bump leaves the thinnest feed and the aligners and CRC trees draw the most current.
 - The buses that cross from north to south run on M5 and M7 between the straps, so the strap pitch there is set together with the routing demand.
-- Strap widths and pitches are set at the first power-grid run and recorded here.
+- As built (route-2), M5 straps are 0.12 um and M6 straps 0.288 um wide at a 10.8 um pitch, and M5's pitch halves to 5.4 um within 36 um of the keep-out. M6 keeps its plain pitch there, because doubled M6 straps took the tracks that the pin edges of engines 1 and 2 need (run route-1).
+- Under each bump row four 1.6 um M8 straps alternate VDD and VSS within the 20 um pad, and each bump column gets the same on M9. M8 drops to M5 at crossing stacks rather than to M6, because M6 and M8 both run east-west and joining them laid via rows that closed M7 across the die (run route-1).
 
 IR drop
 ~~~~~~~
@@ -228,6 +229,7 @@ Placement
 - Aligners, CRCs and snapshot-side control lie in the north band, the AXI side and ``axi_manager`` in the south band, buffer control in the channels.
 - The west strip holds the sequencer, the snapshot flops beside the loop-counter pins, the two context macros stacked and the two semaphore macros. The link, the FIFOs and the decoder lie at the east edge.
 - Across the width this is about 40 um of west strip, 133 um of macros, 62 um of channels, a few um between engines 1 and 2 and about 30 um at the east edge. Across the height the 93.6 um slices leave about 43 um each for the north and south bands.
+- As built on the frozen outline, each stage macro brings its 512 data pins out on every M4 track of its pin edge, so the engine channels take the width that the east strip and the semaphore channel do not need: about 45 um between engines 0 and 1 and 70 um between engines 2 and 3, with the keep-out at 56% across the latter. Stacked macros are two rows apart, so that the wires to the lower macro's top pins can leave (runs route-1 and route-2).
 
 Pins
 ~~~~
@@ -246,12 +248,12 @@ east   management link, scan, mgmt clock      169     about 1.07 um
 Keep-out
 ~~~~~~~~
 
-The keep-out for the cluster's thermal sensor and droop detector is 24 x 24 um. It lies northeast of the centre, in the channel between engines 2 and 3, which is widened to about 40 um for it. That is where the swap workload puts the aligners and CRC trees and hence the hot spot, and the workload's power map must confirm it. The keep-out has a placement blockage and routing blockages on M1 to M8. Its centre, about (186, 125) um in the planning outline, is to be fixed from the first synthesis.
+The keep-out for the cluster's thermal sensor and droop detector is 24 x 24 um. It lies northeast of the centre, in the channel between engines 2 and 3, which is widened to about 40 um for it. That is where the swap workload puts the aligners and CRC trees and hence the hot spot, and the workload's power map must confirm it. The keep-out has a placement blockage and routing blockages on M1 to M8. Its centre on the frozen outline is given in section RTL freeze.
 
 Bumps
 ~~~~~
 
-The package's bumps lie on a 45 um grid, VDD and VSS alternating in a checkerboard. The grid's origin puts one site at the keep-out's centre, and that site has no bump. Over the planning outline that is 6 x 4 sites, 23 of them with bumps. Each bump is a 20 um pad, and the IR analysis feeds it at every point where its M9 straps cross the pad.
+The package's bumps lie on a 45 um grid, VDD and VSS alternating in a checkerboard. The grid's origin puts one site at the keep-out's centre, and that site has no bump. Each bump is a 20 um pad, and the IR analysis feeds it at every point where its M9 straps cross the pad, 26 points on VDD and 28 on VSS over the frozen outline. ``scripts/bump_sources.tcl`` writes them from the grid into the sign-off configuration.
 
 Figures
 -------
