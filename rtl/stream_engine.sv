@@ -82,12 +82,6 @@ module stream_engine #(
   logic [23:0] length_minus_one;
   logic        segment_complete;
   logic        clk_segment;
-  // Copies of save_mode, one for each group of wide selects, so that no one register drives them all.
-  // They were added after the RTL freeze, when the routed layout missed setup on these selects.
-  logic        align_save;                 // aligner source select
-  logic        pack_mode;                  // aligner pack or unpack
-  logic [1:0][1:0] side_save;              // side_word lanes
-  logic [IMAGE_CHUNKS-1:0] chunk_save;     // image chunks
 
   assign length_minus_one = seg_length - 24'd1;
   assign first_burst_end = (length_minus_one[23:6] > 18'd3) ? 18'd3 : length_minus_one[23:6];
@@ -110,10 +104,6 @@ module stream_engine #(
 
   always_ff @(posedge clk_segment) begin
     save_mode <= seg_save;
-    align_save <= seg_save;
-    pack_mode <= seg_save;
-    side_save <= {4{seg_save}};
-    chunk_save <= {IMAGE_CHUNKS{seg_save}};
     last_word <= length_minus_one[23:6];
     last_chunk <= length_minus_one[23:5];
     end_key <= {seg_end_unit, seg_end_word};
@@ -355,7 +345,9 @@ module stream_engine #(
   logic        op_flush;
   logic [4:0]  op_lo;
   logic [5:0]  op_count;
-  logic [3:0]  op_half_slice;            // half of the response word, one copy for each 64-bit slice of the aligner input
+  // Half of the response word that the aligner reads, one register copy for each 64-bit slice of its
+  // input: a single register drove all 256 selects, and the routed layouts missed setup behind it.
+  logic [3:0]  op_half_slice;
   logic        op_word_end;
   logic        op_segment_end;
   logic [1:0]  op_unit;
@@ -496,7 +488,7 @@ module stream_engine #(
   // ALIGNER
   // ---------------------------------------------------------------------------
   for (genvar s = 0; s < 4; s++) begin : g_align_cur
-    assign align_cur[64*s +: 64] = align_save ? side_word[desc_consume[0]][op_half_slice[s]][64*s +: 64]
+    assign align_cur[64*s +: 64] = save_mode ? side_word[desc_consume[0]][op_half_slice[s]][64*s +: 64]
                                               : image_chunk[consume_index[2:0]][64*s +: 64];
   end
   assign align_next = image_chunk[3'(consume_index[2:0] + 3'd1)];
@@ -506,7 +498,7 @@ module stream_engine #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .clear        (seg_start),
-    .pack         (pack_mode),
+    .pack         (save_mode),
     .op_valid     (op_execute),
     .op_flush     (op_flush),
     .op_lo        (op_lo),
@@ -739,7 +731,7 @@ module stream_engine #(
     );
 
     always_ff @(posedge clk_chunk)
-      image_chunk[c] <= chunk_save[c] ? align_out : capture_data[256*(c%2) +: 256];
+      image_chunk[c] <= save_mode ? align_out : capture_data[256*(c%2) +: 256];
   end
 
   // ---------------------------------------------------------------------------
@@ -768,7 +760,7 @@ module stream_engine #(
       );
 
       always_ff @(posedge clk_lane)
-        side_word[w][l] <= side_save[w][l] ? snp_rsp_data[256*l +: 256] : align_out;
+        side_word[w][l] <= save_mode ? snp_rsp_data[256*l +: 256] : align_out;
     end
   end
 
