@@ -7,9 +7,15 @@ NETLIST       ?= $(SYNTH_NETLIST)
 FUNC_SDC      ?= constraints/tongs_cse_func.sdc
 LAYOUT_COMMON := flow/settings.tcl
 
-export NETLIST FUNC_SDC
+# Clock tree options of the layout tool: skew within 25 of the 30 ps that the tree may have at SS, slew
+# under 80 ps at SS (60 ps at the typical corner is the limit), clock gates copied down to their register
+# groups, and the two asynchronous trees built without waiting on each other. Tree nets are cut every
+# 60 um: unbuffered, the root net ran 560 um once routed and put 225 ps between two of its loads at FF.
+CTS_ARGS ?= -max_skew 25 -max_slew 80 -distance_between_buffers 60 -clone_clock_gates -no_tree_balance
 
-.PHONY: floorplan pdn scan place cts route final layout_check layout_picture final_picture clock_report power_sources
+export NETLIST FUNC_SDC CTS_ARGS
+
+.PHONY: floorplan pdn scan place cts route eco final layout_check layout_picture final_picture clock_report power_sources
 
 floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn/pdn.odb
@@ -17,6 +23,7 @@ scan: $(LAYOUT_DIR)/scan/scan.odb
 place: $(LAYOUT_DIR)/place/placed.odb
 cts: $(LAYOUT_DIR)/cts/cts.odb
 route: $(LAYOUT_DIR)/route/route.odb
+eco: $(LAYOUT_DIR)/eco/eco.odb
 final: $(LAYOUT_DIR)/final/final.def $(LAYOUT_DIR)/final/final.gds
 
 # Each stage has a stamp of its inputs' content, like synthesis. A stage takes the previous one's
@@ -50,7 +57,7 @@ $(LAYOUT_DIR)/place/placed.odb $(LAYOUT_DIR)/place/placed.def &: $(LAYOUT_DIR)/p
 	  $(LAYOUT_TOOL) -exit flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 
 $(LAYOUT_DIR)/cts/inputs.sha: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/place/placed.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version; echo "$(CTS_ARGS)")
 
 $(LAYOUT_DIR)/cts/cts.odb $(LAYOUT_DIR)/cts/cts.def &: $(LAYOUT_DIR)/cts/inputs.sha
 	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
@@ -63,8 +70,16 @@ $(LAYOUT_DIR)/route/route.odb $(LAYOUT_DIR)/route/route.def &: $(LAYOUT_DIR)/rou
 	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
 	  $(LAYOUT_TOOL) -exit flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
-# The final database, DEF and netlist come from the router's session; the GDS is merged by KLayout.
-$(LAYOUT_DIR)/final/inputs.sha: flow/final.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/route/route.def FORCE
+# The ECO repairs timing and limits on the routed database and routes what it changed.
+$(LAYOUT_DIR)/eco/inputs.sha: tools/routed_eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route/route.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
+
+$(LAYOUT_DIR)/eco/eco.odb $(LAYOUT_DIR)/eco/eco.def &: $(LAYOUT_DIR)/eco/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit tools/routed_eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+
+# The final database, DEF and netlist come from the ECO's database; the GDS is merged by KLayout.
+$(LAYOUT_DIR)/final/inputs.sha: flow/final.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco/eco.def FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version; klayout -v)
 
 $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.def $(LAYOUT_DIR)/final/$(DESIGN).v &: $(LAYOUT_DIR)/final/inputs.sha

@@ -1,0 +1,57 @@
+# ROUTED TIMING ECO
+# Run by laypnr from the repository root after the route stage (make eco). It repairs setup, hold, slew
+# and capacitance on the routed database with the router's extraction, routes only what changed, and
+# takes back any round that made the layout worse (repair_routed_timing). Fill is taken out first, so
+# that new and resized cells find sites, and laid again after.
+source flow/settings.tcl
+read_corner_libraries
+read_db $build_dir/route/route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+set report_dir $build_dir/eco
+file mkdir $report_dir
+
+proc report_slack {step} {
+  foreach scene {slow fast} {
+    foreach delay {max min} check {setup hold} {
+      puts [format "eco: %s, worst %s slack at %s %.1f ps, total negative %.1f ps" $step $check $scene \
+        [worst_slack -$delay -scene $scene] [total_negative_slack -$delay -scene $scene]]
+    }
+  }
+}
+
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics {*}$extract_args -for_timing
+report_slack "routed"
+
+# REPAIR
+# The clock tree stays as routed: evening it out on one trial cost 26 ps of setup at SS. Sign-off reads
+# its own extraction, so setup keeps 5 ps and hold 3 ps in hand. Routing in each round
+# is bounded, so that a round that does not close ends and is taken back.
+remove_fillers
+repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args $extract_args -repair_args {-skip_last_gasp} \
+  -route_args [list -droute_time_limit $eco_route_seconds -output_drc $report_dir/drc.rpt]
+
+# FILL AND CHECKS
+filler_placement $fill_masters
+global_connect
+check_placement
+tee -variable log "detailed_route -check_only -output_drc $report_dir/drc.rpt"
+set violations 0
+regexp {Number of violations = (\d+)} $log -> violations
+puts "eco: $violations router violations"
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+puts "eco: $antennas antenna violations"
+save_stage eco eco
+
+# ECO TIMING
+extract_parasitics {*}$extract_args -for_timing
+report_slack "repaired"
+tee -file $report_dir/timing.rpt -quiet "report_checks -path_delay max -scene slow -group_path_count 20 -format summary"
+tee -file $report_dir/timing.rpt -append -quiet "report_checks -path_delay min -scene fast -group_path_count 20 -format summary"
+tee -file $report_dir/timing.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
