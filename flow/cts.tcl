@@ -4,7 +4,7 @@ read_db $build_dir/place/placed.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $place_clock_min_layer-$route_max_layer
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 foreach {layer adjustment} $route_layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 
 set block [ord::get_db_block]
@@ -28,12 +28,10 @@ foreach inst $macros {
 # share of 32%. BUFx12f at the root and in the trunks is faster than BUFx16f and BUFx24 on their loads.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer BUFx12f_ASAP7_75t_SL
-set max_skew 25                        ;# ps, of the 30 that the tree may have at SS, leaving 5 for routing
-set max_slew 80                        ;# ps at SS, under 60 at the typical corner where the limit is judged
-# Clock gates are copied down to their register groups, so that their enables keep most of the cycle.
-# The two clocks are asynchronous, so neither tree waits for the other.
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew \
-  -clone_clock_gates -no_tree_balance
+# The skew and slew aims and the treatment of clock gates come from CTS_ARGS, which the layout include
+# sets: skew within 25 of the 30 ps that the tree may have at SS, slew under 80 ps at SS, clock gates
+# copied down to their register groups, and the two asynchronous trees built without waiting on each other.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

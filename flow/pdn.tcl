@@ -35,16 +35,62 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
 
-# M5 and M6 straps, M5 doubled in a band around the keep-out
-# M6 is the only horizontal layer over the stage macros, whose pin edges it must also serve, so its
-# straps keep the plain pitch there.
+# M5 STRAPS CLEAR OF THE STAGE MACROS' PIN EDGES
+# Every wire from a stage macro's 512 M4 data pins turns up through M5 within a few microns of the pin
+# edge. A strap pair there left the router's last violations on one run (all within 2.3 um of engine
+# 2's pin edge, where a pair stood 1.8 um inside the macro). The M5 offset is chosen on the track grid
+# so that the pairs, and the doubled ones around the keep-out halfway between them, stand as far as
+# they can from the pin edges of the macros with the most pins.
+set pin_edges {}
+set most_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set pins_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    lappend pins_x [[$iterm getBBox] xMin]
+  }
+  set west [expr {abs([tcl::mathfunc::min {*}$pins_x] - [$box xMin]) < abs([tcl::mathfunc::max {*}$pins_x] - [$box xMax])}]
+  set edge [microns [expr {$west ? [$box xMin] : [$box xMax]}]]
+  if {[llength $pins_x] > $most_pins} { set most_pins [llength $pins_x]; set pin_edges {} }
+  if {[llength $pins_x] == $most_pins} { lappend pin_edges $edge }
+}
+set m5_pitch [dict get $pdn_m5 pitch]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_track [microns [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+set m5_pair [expr {2 * [dict get $pdn_m5 width] + [dict get $pdn_m5 spacing]}]
+set best_offset 0.0
+set best_clearance -1.0
+for {set offset 0.0} {$offset < $m5_pitch} {set offset [expr {$offset + $m5_track}]} {
+  set clearance 1e9
+  foreach edge $pin_edges {
+    set shifts [list 0.0]
+    if {abs($edge - $keepout_cx) < $pdn_dense_reach + $m5_pitch} { lappend shifts [expr {$m5_pitch / 2.0}] }
+    foreach shift $shifts {
+      set start [expr {$core_lx + $offset + $shift}]
+      set gap [expr {fmod($edge - $start, $m5_pitch)}]
+      if {$gap < 0} { set gap [expr {$gap + $m5_pitch}] }
+      set clearance [expr {min($clearance, $gap - $m5_pair, $m5_pitch - $gap)}]
+    }
+  }
+  if {$clearance > $best_clearance} { set best_clearance $clearance; set best_offset $offset }
+}
+puts [format "pdn: M5 offset %.3f um, pairs at least %.2f um from %d pin edges of %d pins" $best_offset $best_clearance \
+  [llength $pin_edges] $most_pins]
+
+# M5 AND M6 STRAPS
+# M5 is doubled in a band around the keep-out. M6 is the only horizontal layer over the stage macros,
+# whose pin edges it must also serve, so its straps keep the plain pitch there.
 foreach {layer setting low high centre} [list M5 $pdn_m5 $core_lx $core_ux $keepout_cx M6 $pdn_m6 $core_ly $core_uy $keepout_cy] {
   set width [dict get $setting width]
   set spacing [dict get $setting spacing]
   set pitch [dict get $setting pitch]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4.0}]
+  set offset [expr {$layer eq "M5" ? $best_offset : $pitch / 4.0}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   if {$layer ne "M5"} { continue }
-  set first [expr {ceil(($centre - $pdn_dense_reach - $low - $pitch * 0.75) / $pitch) * $pitch + $pitch * 0.75}]
+  set half [expr {fmod($offset + $pitch / 2.0, $pitch)}]
+  set first [expr {ceil(($centre - $pdn_dense_reach - $low - $half) / $pitch) * $pitch + $half}]
   set count [expr {int(2.0 * $pdn_dense_reach / $pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $first -number_of_straps $count
 }

@@ -106,8 +106,14 @@ set place_clock_gate_lead 150           ;# ps, by which the tree clocks the gate
 
 # CLOCK TREE AND REPAIR
 set cts_wire_layer M5
+set route_clock_min_layer M4
 set repair_setup_margin 0
 set repair_hold_margin 5
+
+# ROUTED ECO
+set eco_setup_margin 5
+set eco_hold_margin 3
+set eco_route_seconds 1800
 
 # ROUTING
 set route_min_layer M2
