@@ -110,6 +110,8 @@ Clock tree
 
 - Insertion delay at most 350 ps and skew at most 30 ps between registers, both at SS. The project's own scripts measure both.
 - The macro clock pins sit on the register tree slightly ahead of the flops that drive them, which covers the macros' 50 ps of input hold without thousands of hold buffers.
+- No net of the tree runs more than 60 um between two of its cells. Unbuffered, the root net of ``clk_core`` ran 563 um once routed and put 225 ps between two of its loads at FF (run route-4).
+- Hold is repaired on the placement estimate after the tree and on the extracted layout by the ECO stage, never on global routes, where the tree's nets read far slower than they route.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -190,6 +192,7 @@ Power grid
 - The straps are densest around the keep-out, where the missing bump leaves the thinnest feed and the aligners and CRC trees draw the most current.
 - The buses that cross from north to south run on M5 and M7 between the straps, so the strap pitch there is set together with the routing demand.
 - As built (route-2), M5 straps are 0.12 um and M6 straps 0.288 um wide at a 10.8 um pitch, and M5's pitch halves to 5.4 um within 36 um of the keep-out. M6 keeps its plain pitch there, because doubled M6 straps took the tracks that the pin edges of engines 1 and 2 need (run route-1).
+- The M5 offset keeps every strap pair at least 2.2 um from the pin edges of the eight stage macros, where the wires from the 512 data pins turn up through M5. A pair 1.8 um inside engine 2's pin edge had left all the router's last violations (run route-4).
 - Under each bump row four 1.6 um M8 straps alternate VDD and VSS within the 20 um pad, and each bump column gets the same on M9. M8 drops to M5 at crossing stacks rather than to M6, because M6 and M8 both run east-west and joining them laid via rows that closed M7 across the die (run route-1).
 
 IR drop
@@ -289,4 +292,6 @@ core                            323.352 x 214.110 um, 68,657 um2 less the keep-o
 keep-out centre                 (251.478, 131.220) um from the die origin
 ==============================  ===================================================
 
-The outline joins the sign-off configuration as a goal on ``die_area_um2``. After the freeze a change to the RTL needs a reason from a report, a review or a failing test, and is made as an ECO on the frozen design's database.
+The outline joins the sign-off configuration as a goal on ``die_area_um2``. After the freeze a change to the RTL needs a reason from a report, a review or a failing test, and keeps the outline.
+
+One change has been made since. The routed layouts route-2 and route-3 missed setup on paths from the register that selects the half of a response word for the aligner, which drove all 256 select inputs of the aligner's source multiplexer. The engine now keeps four copies of it, one for each 64-bit slice of that multiplexer. No routed database had passed sign-off, so the change was resynthesized and laid out again on the frozen outline, not patched into a database. Synthesis then gives 109,236 cells with 33,794 flops, and every bench run, the mutation bars and the coverage bars still pass with the same figures.

@@ -29,9 +29,16 @@ All eleven runs pass. Together they take about 1.2 s of simulation in Verilator.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutation check catches 28 of 30 general mutants and 18 of 20 in control logic (bars 26 and 14). Coverage over all runs is 100% of RTL lines and 99.6% of branches. These figures come from the sign-off command's own runs on the RTL committed with this note.
+The sign-off command's mutation check catches 28 of 30 general mutants and 18 of 20 in control logic (bars 26 and 14). Coverage over all runs is 99.86% of RTL lines and 99.27% of branches. These figures come from the sign-off command's own run (lock, design, bench, mutants and coverage) on the RTL with the four copies of the aligner's half select, which is the RTL of the layouts from route-4 on.
 
-The three branches that no run reaches are the else arm of the decoder's flit count, which cannot be taken because the link cuts every packet at four flits, and two arms of the snapshot unit that wait for a full snapshot port, which is always empty when the semaphores move. Four mutants survive, and we believe none of them can change an output.
+Five points are not reached by any run:
+
+- the else arm of the decoder's flit count, which cannot be taken because the link cuts every packet at four flits,
+- the default arm of the drain sequencer's phase, which only an illegal phase value reaches,
+- two arms of the snapshot unit that wait for a full snapshot port, which is always empty when the semaphores move,
+- the snapshot unit's wait for the context table's grant on a descriptor write, since the bench's context table is never busy then.
+
+Four mutants survive, and we believe none of them can change an output.
 
 - The decoder's flit count reset stuck off. The decoder cannot pop while in reset, and its reset lasts until the FIFO flush has cleared the count.
 - Engine 3's aligner ``advance`` with ``pack`` stuck. ``advance`` is used only while restoring, when ``pack`` is already 0.

@@ -14,6 +14,7 @@ route-1_    global route   -92.1      -4.78     +3.3 (FF)  335 edges    n/a     
 route-2_    final          -18.1      -0.13     +2.8 (FF)  374 edges    0           26,969
 route-3_    final          -228.3     -25.86    -0.2 (FF)  0 edges      56          not taken
 signoff-1_  stopped        -717 (FF)  not read  +3.0 (FF)  n/a          unfinished  not taken
+route-4_    final          +19.9      0.00      +3.0 (FF)  3,802 edges  0           26,520
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -21,7 +22,7 @@ Overflow counts the gcell edges whose global-route demand exceeds the capacity l
 adjustment, 25% until route-1 and then 25% on M2 to M4 and 15% on M5 to M7. From the clock tree to route-2,
 slacks leave out the paths of a flow-only exception file that the functional SDC has since replaced, by
 holding ``scan_en`` low by case analysis and timing chain 0's input on ``clk_mgmt``; route-1 and cts-1 are on global routes and on
-placement parasitics, route-2 on the router's extraction.
+placement parasitics, route-2 to route-4 on the router's extraction, route-4 after its ECO stage.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -30,3 +31,4 @@ placement parasitics, route-2 on the router's extraction.
 .. _route-2: route-2.rst
 .. _route-3: route-3.rst
 .. _signoff-1: signoff-1.rst
+.. _route-4: route-4.rst
