@@ -59,3 +59,67 @@ Floorplan and package
 - The block is placed so that a site of the package's 45 um bump grid falls at the keep-out's centre (plan, section Bumps), with VDD and VSS alternating as the block's grid expects.
 - The block's IR-drop limit (plan, section IR drop) runs from its bumps to its cells. Any drop in the package and above the bumps belongs to the chip's own share.
 - Pins are on the edges of the plan's section Pins: AXI south toward the router, snapshot north toward the matrix and vector units, drain west, management link and scan east.
+
+Hand-off views
+--------------
+
+The chip places ``tongs_cse`` as a hard block. Besides the GDS of the final stage, the integration needs an
+abstract, a netlist, the constraints and, for each corner, a timing model and the parasitics. ``make views`` writes
+them into ``build/tongs_cse/views`` from the routed database of the final stage, with ``flow/views.tcl``.
+
+Views
+~~~~~
+
+================================  =================  =====================================================  ==========================================
+file                              corner             contents                                               made by
+================================  =================  =====================================================  ==========================================
+``final/final.gds``               all                layout, with the cells' and SRAMs' layout merged in    ``make final``
+``views/tongs_cse.lef``           all                outline, signal pins on M4 and M5, VDD and VSS on M9,  ``write_abstract_lef -bloat_occupied_layers``
+                                                     obstructions on every layer in use                     and the keep-out opened on M1 to M8
+``views/tongs_cse.v``             all                netlist without fill and tap cells                     ``write_verilog -remove_cells``
+``views/tongs_cse.sdc``           all                functional constraints of the block                    copy
+``views/tongs_cse_slow.lib``      SS, 0.63 V, 100 C  timing model: checks and arcs at the ports, clock      ``write_timing_model``
+                                                     latency, pin loads and limits
+``views/tongs_cse_typical.lib``   TT, 0.70 V, 25 C   timing model                                           ``write_timing_model``
+``views/tongs_cse_fast.lib``      FF, 0.77 V, 0 C    timing model                                           ``write_timing_model``
+``views/tongs_cse_CORNER.spef``   each corner        parasitics of every net                                ``extract_parasitics``, ``write_spef``
+================================  =================  =====================================================  ==========================================
+
+Paths are under ``build/tongs_cse``. The module ``tongs_cse`` has 82 ports, 40 of them buses, or 3,369 pins. Every
+timing model has these 3,369 pins, and the LEF has them and VDD and VSS. ``make views`` fails if a session fails or
+a file is missing or empty.
+
+How they are made
+~~~~~~~~~~~~~~~~~
+
+We run four sessions side by side, each on 4 threads: one for the abstract, netlist and SDC, and one for each
+corner. A corner's session reads only that corner's standard-cell libraries (LVT and SLVT) and the SRAMs' typical
+views. With two corners loaded in one session, the fast model took the slow corner's minimum period (1,467 ps for
+1,020 ps on ``clk_core``), while its arcs were right.
+
+- The parasitics come from the kit's extraction rules. The kit has one set of rules, so the three SPEF files give
+  each of the 163,984 nets the same total capacitance. Couplings can differ in the last digit from one run to the
+  next.
+- Extraction stops on any short or open in the layout, so views are written only from a clean route.
+- The timing models are written with propagated clocks from a copy of the SDC (``tongs_cse_CORNER_model.sdc``
+  beside them). The copy leaves out the ``set_driving_cell`` commands, so that no port driver's delay enters the
+  arcs, and any command that names an SS library.
+- The abstract closes every layer that the block uses over the whole die. The keep-out stays open on M1 to M8, where
+  the block has its own obstructions, so that the chip can place and route its thermal sensor and droop detector
+  there (plan, section Keep-out).
+- ``VIEW_DB`` may name the placed database, for a chip that starts before the block is routed. Those views have
+  estimated wires and ideal clocks.
+
+Limits
+~~~~~~
+
+- The models keep the SDC's derates, 5% on every cell and 10% on the SRAMs. A chip that applies its own derates to
+  the block counts them twice.
+- ``write_timing_model`` leaves out exceptions with ``-to`` or ``-through``. In our SDC these are the bounds and
+  hold false paths between ``clk_core`` and ``clk_mgmt``, so a model can be tighter than the block where a port
+  path crosses between the clocks.
+- Without the SDC's drivers, the snapshot response inputs miss hold inside the block (worst slack -18.9 ps at SS,
+  -7.2 ps at TT and -4.9 ps at FF on the layout of route-4, against +3.0 ps at FF with the drivers). The models carry
+  these hold checks at the pins, so the chip's timing judges them with its real drivers.
+- The SDC sources the sign-off helper for its port budgets.
+- The abstract obstructs M9 over the whole die, apart from the supply pins, and the implant layers too.
