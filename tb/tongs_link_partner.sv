@@ -20,6 +20,7 @@ module tongs_link_partner (
   int gap_left = '0;
   bit gap_loaded = '0;
   bit in_reset_before = '0;
+  bit operated = '0;
   bit checks_before = '0;
   int epoch = '0;
   longint cycle = '0;
@@ -59,12 +60,14 @@ module tongs_link_partner (
       owed = 0;
       gap_loaded = 0;
 
-      // Flits that leave before the port closes still arrive.
-      if (tx_valid === 1'b1)
+      // Flits that leave before the port closes still arrive. At power-on the outputs are unknown
+      // until the port first closes, so nothing arrives before the link has once been out of reset.
+      if (tx_valid === 1'b1 && operated)
         receive_flit(0);
       in_reset_before = 1;
     end else begin
       automatic bit judged = mgmt_checks_on && checks_before;
+      operated = 1;
       if (in_reset_before) begin
         if (partial.size() > 0) begin
           packets_cut++;

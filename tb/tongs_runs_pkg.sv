@@ -357,7 +357,8 @@ package tongs_runs_pkg;
         read_row(slot, row, loop_row(slot_loop[slot], row), tag);
       read_row(slot, 6, descriptor_row(slot_base[slot], slot_ranges[slot].size()), tag);
       read_row(slot, 7, crc_row(slot_crc[slot], slot_length[slot]), tag);
-      for (int row = 8; row < 16; row++)
+      // Range rows past the list were never written, and hold unspecified contents since power-on
+      for (int row = 8; row < 8 + (slot_ranges[slot].size() + 1) / 2; row++)
         read_row(slot, row, ranges_row(slot_ranges[slot], row), tag);
       expect_done(tag);
     endtask
