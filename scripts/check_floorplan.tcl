@@ -300,6 +300,17 @@ foreach inst [$block getInsts] {
 figure clock_gate_scan_enable "$gate_count clock gates, [llength $off_scan] with a test enable off scan_en [lrange $off_scan 0 2]" \
   [expr {$gate_count > 0 && [llength $off_scan] == 0}]
 
+# SCAN FLOP SHIFT ENABLE
+# The shift mode's constraints take every scan flop's D input as unused, which holds only while each
+# SE pin follows scan_en.
+set off_scan {}
+foreach inst $flops {
+  lassign [source_of [[$inst findITerm SE] getNet]] kind driver
+  if {$kind ne "port" || $driver ne "scan_en"} { lappend off_scan [$inst getName] }
+}
+figure scan_flop_scan_enable "[llength $flops] scan flops, [llength $off_scan] with a shift enable off scan_en [lrange $off_scan 0 2]" \
+  [expr {[llength $flops] > 0 && [llength $off_scan] == 0}]
+
 # ROUTING LAYERS
 set high {}
 foreach net [$block getNets] {
