@@ -12,6 +12,16 @@ set_case_analysis 1 [get_ports rst_core_n]
 # Neither reset moves while the chains shift
 set_case_analysis 1 [get_ports rst_mgmt_n]
 
+# UNUSED DATA AND ENABLE INPUTS
+# In shift scan_en holds the SE pin of every scan flop and every clock gate at 1, so the flops capture SI
+# and the gates pass the clock whatever their enables do (scripts/check_floorplan.tcl checks that every
+# SE pin follows scan_en). The kit's cells time D and ENA against the clock whatever SE is, so paths that
+# end at these pins are false in this mode. Without this, the functional paths between the two clock
+# trees, which are asynchronous in functional mode, read as hold misses of up to 108 ps.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
+# Clock gate enables, as above
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
