@@ -15,6 +15,7 @@ route-2_    final          -18.1      -0.13     +2.8 (FF)  374 edges    0       
 route-3_    final          -228.3     -25.86    -0.2 (FF)  0 edges      56          not taken
 signoff-1_  stopped        -717 (FF)  not read  +3.0 (FF)  n/a          unfinished  not taken
 route-4_    final          +19.9      0.00      +3.0 (FF)  3,802 edges  0           26,520
+signoff-2_  ended early    +30.1      0.00      -2.4 (SS)  n/a          135         not taken
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -23,6 +24,8 @@ adjustment, 25% until route-1 and then 25% on M2 to M4 and 15% on M5 to M7. From
 slacks leave out the paths of a flow-only exception file that the functional SDC has since replaced, by
 holding ``scan_en`` low by case analysis and timing chain 0's input on ``clk_mgmt``; route-1 and cts-1 are on global routes and on
 placement parasitics, route-2 to route-4 on the router's extraction, route-4 after its ECO stage.
+signoff-2 gives sign-off's own figures on the layout of route-4, and its DRC count is that of the two
+rules that stock blocks do not break, on 146 of the die's 726 windows.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -32,3 +35,4 @@ placement parasitics, route-2 to route-4 on the router's extraction, route-4 aft
 .. _route-3: route-3.rst
 .. _signoff-1: signoff-1.rst
 .. _route-4: route-4.rst
+.. _signoff-2: signoff-2.rst

@@ -1,5 +1,5 @@
 route-4: a routed layout that meets setup and hold on the flow's own extraction
-==============================================================================
+===============================================================================
 
 The run starts from the RTL with four copies of the aligner's half select (section RTL freeze of the
 plan), which synthesizes to 109,236 cells. Placement meets setup at SS by 52.3 ps on ideal clocks and the
@@ -27,18 +27,17 @@ Trials
 Each trial ran the clock tree and route stages on the same placement, except the last two, which also
 had the new power grid. Slacks are the flow's own, on the router's extraction.
 
-=====  ==============================================  ===========  =============  ==========  ==========
-trial  change                                          violations   setup SS (ps)  hold FF     result
-=====  ==============================================  ===========  =============  ==========  ==========
-a      hold repair before setup repair on global       n/a          n/a            n/a         stopped
-       routes
-b      setup repair only on global routes              260          not reached    not reached stopped
-c      no repair on global routes                      77           -467.0         -169.6      not used
-d      tree cut every 60 um, tree on M5 to M7          n/a          n/a            n/a         stopped
-e      tree cut every 60 um, tree on M4 to M7          41           -684.9         -66.6       not used
-f      e with the M5 straps clear of the pin edges     0            -104.5         -21.7       not used
-g      f with setup repair on global routes            0            +19.9          -21.5       route-4
-=====  ==============================================  ===========  =============  ==========  ==========
+=====  ==============================================  ===========  =============  ===========  ==========
+trial  change                                          violations   setup SS (ps)  hold FF      result
+=====  ==============================================  ===========  =============  ===========  ==========
+a      hold repair before setup repair, global routes  n/a          n/a            n/a          stopped
+b      setup repair only on global routes              260          not reached    not reached  stopped
+c      no repair on global routes                      77           -467.0         -169.6       not used
+d      tree cut every 60 um, tree on M5 to M7          n/a          n/a            n/a          stopped
+e      tree cut every 60 um, tree on M4 to M7          41           -684.9         -66.6        not used
+f      e with the M5 straps clear of the pin edges     0            -104.5         -21.7        not used
+g      f with setup repair on global routes            0            +19.9          -21.5        route-4
+=====  ==============================================  ===========  =============  ===========  ==========
 
 - a. On global routes the clock trunks read far slower than on the placement estimate, up to 430 ps on
   one trunk net at FF. Hold repair took that for 21,746 misses and added 25,882, 3,712 and 1,601 hold
