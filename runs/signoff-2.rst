@@ -116,3 +116,14 @@ in rules that stock blocks break too, which the check does not judge. Two rules 
   macros' pins. It was not looked at further.
 
 Neither fix was tried in this session.
+
+What follows
+------------
+
+- A trial of the flow released ``scan_en`` from its case analysis for the design repair after the clock
+  tree, which buffered 70 nets with 23 slew misses, and raised the ECO's hold margin to 8 ps. Its
+  placement and tree met timing (+30.0 ps at SS), but setup repair on global routes went from -471.9 to
+  -634.3 ps and detailed routing stood at 122 violations when the trial was stopped to land the work. It
+  is not in the committed flow.
+- The M6 strap pitch of 11.25 um for M6.W.2, the semaphore macros' pin edge for M4.S.2, and a whole run
+  alone on the machine for the checks that signoff-2 did not reach.
