@@ -52,6 +52,23 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	openroad -exit -no_splash scripts/vt_share.tcl
 	$(MAKE) --no-print-directory shift_sim SHIFT_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory shift_timing
+
+# SHIFT TIMING
+# Shift-mode timing of the scan chains on the routed layout, with the clock ports aligned and with each
+# port 300 ps behind the other. SHIFT_TIMING_DEF may name another routed DEF, and SHIFT_SKEW_PS another offset.
+SHIFT_TIMING_DEF ?= $(FINAL_DEF)
+SHIFT_TIMING_DIR := build/shift_timing
+
+.PHONY: shift_timing
+shift_timing: $(SHIFT_TIMING_DEF)
+	mkdir -p $(SHIFT_TIMING_DIR)
+	SHIFT_TIMING_DEF=$< SHIFT_TIMING_DIR=$(SHIFT_TIMING_DIR) /usr/bin/time -f "wall %e s, peak %M kB" -o $(SHIFT_TIMING_DIR)/time.txt \
+	  openroad -exit -no_splash -threads 4 scripts/shift_skew_timing.tcl > $(SHIFT_TIMING_DIR)/shift_timing.log 2>&1 \
+	  || { grep "^shift timing:\|^Error" $(SHIFT_TIMING_DIR)/shift_timing.log || tail -20 $(SHIFT_TIMING_DIR)/shift_timing.log; \
+	     cat $(SHIFT_TIMING_DIR)/time.txt; exit 1; }
+	grep "^shift timing:" $(SHIFT_TIMING_DIR)/shift_timing.log
+	cat $(SHIFT_TIMING_DIR)/time.txt
 
 # CI
 # Every step runs even after another fails, so one run lists all that fails. The bench runs beside the

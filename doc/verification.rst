@@ -45,6 +45,29 @@ Four mutants survive, and we believe none of them can change an output.
 - The scheduler's restore CRC register taking intermediate fold values. It holds the final value by the time the completion reads it.
 - Engine 3's W kill with both pipeline stages taken as full. With both stages empty the restart address is the one the engine already holds.
 
+Shift-mode timing with the clock ports apart
+--------------------------------------------
+
+``make shift_timing`` times the scan chains of the routed layout in shift mode with ``scripts/shift_skew_timing.tcl``:
+setup at SS and hold at FF on the extracted wires, over every SI pin, the lockup latch and the scan outputs, with the
+two clock ports aligned and with each port 300 ps behind the other as source latency on the one shift clock. It
+checks that the offset shows on both sides of the lockup latch's paths, that ``scan_en`` reaches only SE pins and
+that no chain endpoint is unconstrained, and it fails on any negative slack. On the layout of route-4 it fails:
+
+=================  ==============  ======================================================================
+case               hold at FF      worst path
+=================  ==============  ======================================================================
+ports aligned      -3.6 ps         ``scan_in[1]`` to an SI pin of engine 3's ``capture_data``
+clk_mgmt +300 ps   -149.1 ps       ``scan_in[0]`` to the SI pin of ``u_link.mgmt_tx_data[18]``
+clk_core +300 ps   -3.6 ps         ``scan_in[1]`` to an SI pin of engine 3's ``capture_data``
+=================  ==============  ======================================================================
+
+Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
+port late. The misses are on the scan inputs, whose hold is counted from the mean clock arrival: with
+``clk_mgmt`` 300 ps late, chain 0's first flop captures 300 ps after the input's reference, which the tester
+must cover by holding ``scan_in[0]`` longer. The 3.6 ps miss is an input path that the flow's hold repair,
+which times the functional mode, does not see. Both are open.
+
 What was not run
 ----------------
 
