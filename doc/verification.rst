@@ -63,10 +63,16 @@ clk_core +300 ps   -3.6 ps         ``scan_in[1]`` to an SI pin of engine 3's ``c
 =================  ==============  ======================================================================
 
 Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
-port late. The misses are on the scan inputs, whose hold is counted from the mean clock arrival: with
-``clk_mgmt`` 300 ps late, chain 0's first flop captures 300 ps after the input's reference, which the tester
-must cover by holding ``scan_in[0]`` longer. The 3.6 ps miss is an input path that the flow's hold repair,
-which times the functional mode, does not see. Both are open.
+port late. The shift SDC times every port against the mean clock arrival of one ``clk_core`` register, so
+with ``clk_mgmt`` 300 ps late chain 0's first flop sees ``scan_in[0]`` change 300 ps early. The 3.6 ps miss
+is a flop behind a clock gate that clocks about 40 ps after that register. An exploratory run of the same
+setup also found two chain paths between flops that miss hold by 1.8 and 1.2 ps, so the misses are not on
+the scan inputs alone. Why the flow's hold repair left them was not checked. All are open.
+
+The script holds SE at 1 on the scan flops rather than on the ``scan_en`` port, after checking that the port
+reaches only SE pins: with the port held, OpenSTA drops the clock gates' rising-edge arc and leaves 32,067
+registers without a clock. Run with an offset of 5,500 ps, beyond the lockup latch's half cycle, it fails
+on the latch's own paths as well (setup -856.6 ps with ``clk_mgmt`` late).
 
 What was not run
 ----------------

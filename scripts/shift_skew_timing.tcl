@@ -33,7 +33,7 @@ foreach name [lrange [split [string trim $annotation] \n] 1 end] {
   if {[llength [get_pins -quiet -of_objects $net]] > ($pin ne "" ? 1 : 0)} { incr bare }
 }
 if {![regexp {Found \d+ unannotated} $annotation] || $bare > 0} {
-  puts "shift timing: parasitics missing on $bare nets with loads FAIL"
+  puts "shift timing: parasitics not confirmed, $bare nets with loads left unannotated FAIL"
   incr failures
 }
 
