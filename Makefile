@@ -48,7 +48,7 @@ bench:
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) -j 4
-	$(MAKE) --no-print-directory layout_check
+	$(MAKE) --no-print-directory layout_check layout_check_final
 	openroad -exit -no_splash scripts/vt_share.tcl
 	$(MAKE) --no-print-directory shift_sim SHIFT_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck

@@ -74,6 +74,23 @@ reaches only SE pins: with the port held, OpenSTA drops the clock gates' rising-
 registers without a clock. Run with an offset of 5,500 ps, beyond the lockup latch's half cycle, it fails
 on the latch's own paths as well (setup -856.6 ps with ``clk_mgmt`` late).
 
+Floorplan, scan and supply check
+--------------------------------
+
+``scripts/check_floorplan.tcl`` judges the targets that sign-off does not measure: aspect ratio, keep-out
+(blockage, obstructions, cells and wires), utilization, macro count, orientation and legality, pin sides,
+scan flops and chains, the test enables of clock gates and scan flops, signal layers and supply pins. CI runs
+it on the placed layout (``make layout_check``), and ``make signoff`` runs it again on the final layout
+(``make layout_check_final``), where the clock tree's copied clock gates, the ECO cells and the routed wires
+are in. Routed wires are read segment by segment with the database's wire decoder; an earlier version read
+them in a way that crashed on any routed net and so only ever ran on the placed layout, where the keep-out
+wire and signal layer items had no wires to judge. On the final layout the placement bound of 60% is not
+judged: the figure is printed (61.87% on route-4, fill not counted).
+
+``tests/cases/bad_floorplan.def``, written by ``tests/cases/make_bad_floorplan.py``, breaks every rule it
+can in a 60 um die: the check fails on it with 16 misses, and its signal layer item counts both the pin and
+the routed wire on M8. The keep-out wire item has no bad case of its own, since the bad case has no keep-out.
+
 What was not run
 ----------------
 

@@ -25,6 +25,41 @@ proc microns {value} { return [expr {$value / double($::dbu)}] }
 proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }
+# ROUTED WIRES
+# A net's routing is held as a path encoding, read here with the decoder: a list of {layer xmin ymin
+# xmax ymax} for each segment between two points of a path, and for each via its top layer at its point.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} { return $shapes }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} { break }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT
+        || $op == $::odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne {}} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        lappend shapes [list [[$decoder getLayer] getName] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      }
+      set last $point
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {$last ne {}} {
+        lassign $last x y
+        lappend shapes [list [[$via getTopLayer] getName] $x $y $x $y]
+      }
+    }
+  }
+
+  return $shapes
+}
 proc source_of {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne ""} {incr depth} {
     foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
@@ -95,12 +130,11 @@ if {$keepout ne {}} {
         if {$layer ne "NULL" && [$layer getRoutingLevel] <= 8 && [overlaps $sbox $keepout]} { incr wires }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-      foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] <= 8 && [$layer getRoutingLevel] > 0 && [overlaps $shape $keepout]} { incr wires }
-      }
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer_name x0 y0 x1 y1
+      set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+      if {$level > 0 && $level <= 8 && $x0 < [$keepout xMax] && [$keepout xMin] < $x1 && $y0 < [$keepout yMax]
+          && [$keepout yMin] < $y1} { incr wires }
     }
   }
   figure keepout_wires "$wires wire or via shapes on M1 to M8 inside" [expr {$wires == 0}]
@@ -112,6 +146,7 @@ proc area_of_block {block} {
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { continue }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -143,8 +178,14 @@ if {[file exists $scan_def]} {
 } else {
   figure utilization_pct "no scan stage database $scan_def" 0
 }
-figure placed_utilization_pct [format "%.2f%% (cells and taps %.0f), at most %.0f%%" $placed_utilization $cell_area $placed_utilization_max] \
-  [expr {$placed_utilization <= $placed_utilization_max}]
+# The bound is for routability at placement. The final layout adds the clock trees and the hold and
+# ECO buffers; its figure is printed, not judged.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  puts [format "%-28s %s" final_utilization_pct [format "%.2f%% (cells and taps %.0f, fill not counted), not judged" $placed_utilization $cell_area]]
+} else {
+  figure placed_utilization_pct [format "%.2f%% (cells and taps %.0f), at most %.0f%%" $placed_utilization $cell_area $placed_utilization_max] \
+    [expr {$placed_utilization <= $placed_utilization_max}]
+}
 
 # MACROS
 set bad_orient {}
@@ -315,11 +356,8 @@ figure scan_flop_scan_enable "[llength $flops] scan flops, [llength $off_scan] w
 set high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} { lappend high [$net getName] }
-    }
+  foreach shape [wire_shapes $net] {
+    if {[[[ord::get_db_tech] findLayer [lindex $shape 0]] getRoutingLevel] > 7} { lappend high [$net getName] }
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
