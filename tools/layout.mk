@@ -15,7 +15,7 @@ CTS_ARGS ?= -max_skew 25 -max_slew 80 -distance_between_buffers 60 -clone_clock_
 
 export NETLIST FUNC_SDC CTS_ARGS
 
-.PHONY: floorplan pdn scan place cts route eco final layout_check layout_picture final_picture clock_report power_sources
+.PHONY: floorplan pdn scan place cts route eco final layout_check layout_check_final layout_picture final_picture clock_report power_sources
 
 floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn/pdn.odb
@@ -98,6 +98,10 @@ clock_report: $(LAYOUT_DIR)/cts/cts.def
 
 layout_check: $(LAYOUT_DIR)/place/placed.def
 	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The same check on the final layout, with its routed wires, copied clock gates and ECO cells.
+layout_check_final: $(LAYOUT_DIR)/final/final.def
+	CHECK_DEF=$< CHECK_STAGE=final openroad -exit -no_splash scripts/check_floorplan.tcl
 
 layout_picture: $(LAYOUT_DIR)/place/placed.def
 	$(PYTHON_EXE) flow/picture.py $< $(LAYOUT_DIR)/place/layout.png
