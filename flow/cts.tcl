@@ -153,6 +153,66 @@ foreach inst $macros {
   puts [format "cts: %s clock from %s, lead %.1f ps over its driving flops at %.1f ps" [$inst getName] \
     [[$feed getNet] getName] $lead $flop_mean]
 }
+# SCAN ENABLE LEAVES AFTER THE TREE
+# The tree builder copies clock gates down to their register groups and hangs each copy's test enable
+# on the original gate's scan_en leaf net, so a leaf net gains loads far from its buffer (on one
+# layout, 1,485 copies and 19 pins over the 320 ps slew limit at SS). The functional SDC holds scan_en
+# at 0, so the repairs below never see these nets. Each leaf keeps its loads within the reach of its
+# buffer, up to the leaf fanout; the rest are grouped by place under new leaf buffers, each fed from the
+# input of the nearest leaf buffer, so that the tree keeps its depth.
+proc manhattan {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+set reach [expr {round($scan_enable_leaf_reach * $dbu)}]
+set leaves {}
+set moved {}
+foreach inst [$block getInsts] {
+  if {![string match scan_en_leaf_* [$inst getName]]} { continue }
+  set at [$inst getLocation]
+  lappend leaves [list $inst $at]
+  set keyed {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} { continue }
+    lappend keyed [list [manhattan $at [[$iterm getInst] getLocation]] $iterm]
+  }
+  set kept 0
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item distance iterm
+    if {$kept < $scan_enable_leaf_fanout && $distance <= $reach} { incr kept; continue }
+    lappend moved $iterm
+  }
+}
+set pool [lmap iterm $moved {list $iterm [[$iterm getInst] getLocation]}]
+set group 0
+while {$pool ne {}} {
+  # Seed with the pin farthest west, then take its nearest neighbours within twice the reach.
+  set seed [lindex [lsort -integer -index 0 [lmap item $pool {list [lindex $item 1 0] $item}]] 0 1]
+  set keyed [lmap item $pool {list [manhattan [lindex $seed 1] [lindex $item 1]] $item}]
+  set members {}
+  set rest {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item distance entry
+    if {[llength $members] < $scan_enable_leaf_fanout && $distance <= 2 * $reach} { lappend members $entry } else { lappend rest $entry }
+  }
+  set pool $rest
+  set sum_x 0
+  set sum_y 0
+  foreach entry $members { incr sum_x [lindex $entry 1 0]; incr sum_y [lindex $entry 1 1] }
+  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {list [manhattan $centre [lindex $leaf 1]] [lindex $leaf 0]}]] 0 1]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_leaf_master] scan_en_leaf_tree_$group]
+  set net [odb::dbNet_create $block scan_en_leaf_tree_${group}_net]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  foreach entry $members {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}$centre
+  $buffer setPlacementStatus PLACED
+  incr group
+}
+puts "cts: [llength $moved] scan_en loads moved off their leaves under $group new leaf buffers"
+
 global_connect
 detailed_placement
 
@@ -165,6 +225,11 @@ estimate_parasitics -placement
 # TIMING AND HOLD REPAIR
 # Setup is judged at SS and hold at FF; the SRAM inputs carry the macros' own 50 ps hold.
 repair_design
+# The scan_en nets, which the functional SDC holds at 0, are repaired for slew with scan_en released.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

@@ -115,7 +115,7 @@ foreach {layer low centre} [list M8 $core_ly $keepout_cy M9 $core_lx $keepout_cx
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m5_m8 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 # MACRO GRID

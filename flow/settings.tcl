@@ -92,6 +92,7 @@ set scan_enable_leaf_master BUFx4_ASAP7_75t_L
 set scan_enable_trunk_master BUFx8_ASAP7_75t_L
 set scan_enable_leaf_fanout 16
 set scan_enable_trunk_fanout 16
+set scan_enable_leaf_reach 25.0          ;# um from a leaf buffer to its loads, after the clock tree
 set scan_port_buffer_master BUFx4_ASAP7_75t_L
 
 # PLACEMENT
@@ -112,7 +113,7 @@ set repair_hold_margin 5
 
 # ROUTED ECO
 set eco_setup_margin 5
-set eco_hold_margin 3
+set eco_hold_margin 8
 set eco_route_seconds 1800
 
 # ROUTING
