@@ -30,7 +30,7 @@ report_slack "routed"
 
 # REPAIR
 # The clock tree stays as routed: evening it out on one trial cost 26 ps of setup at SS. Sign-off reads
-# its own extraction, so setup keeps 5 ps and hold 3 ps in hand. Routing in each round
+# its own extraction, so setup and hold keep eco_setup_margin and eco_hold_margin in hand. Routing in each round
 # is bounded, so that a round that does not close ends and is taken back.
 remove_fillers
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
