@@ -112,6 +112,13 @@ Clock tree
 - The macro clock pins sit on the register tree slightly ahead of the flops that drive them, which covers the macros' 50 ps of input hold without thousands of hold buffers.
 - No net of the tree runs more than 60 um between two of its cells. Unbuffered, the root net of ``clk_core`` ran 563 um once routed and put 225 ps between two of its loads at FF (run route-4).
 - Hold is repaired on the placement estimate after the tree and on the extracted layout by the ECO stage, never on global routes, where the tree's nets read far slower than they route.
+- The tree builder copies clock gates down to their register groups and hangs each copy's test enable on the original
+  gate's ``scan_en`` leaf. After the tree, each ``scan_en`` leaf keeps at most 16 SE pins within 25 um of its buffer, and
+  the other SE pins go under new leaf buffers grouped by place; the design repair then runs once with ``scan_en``
+  released from its case analysis, which otherwise hides these nets from it (19 SE pins over the 320 ps slew limit in
+  run signoff-2).
+- The routed ECO keeps 8 ps of hold and 5 ps of setup in hand, since sign-off's extraction read hold 6 ps lower
+  than the flow's on run signoff-2.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -193,7 +200,9 @@ Power grid
 - The buses that cross from north to south run on M5 and M7 between the straps, so the strap pitch there is set together with the routing demand.
 - As built (route-2), M5 straps are 0.12 um and M6 straps 0.288 um wide at a 10.8 um pitch, and M5's pitch halves to 5.4 um within 36 um of the keep-out. M6 keeps its plain pitch there, because doubled M6 straps took the tracks that the pin edges of engines 1 and 2 need (run route-1).
 - The M5 offset keeps every strap pair at least 2.2 um from the pin edges of the eight stage macros, where the wires from the 512 data pins turn up through M5. A pair 1.8 um inside engine 2's pin edge had left all the router's last violations (run route-4).
-- Under each bump row four 1.6 um M8 straps alternate VDD and VSS within the 20 um pad, and each bump column gets the same on M9. M8 drops to M5 at crossing stacks rather than to M6, because M6 and M8 both run east-west and joining them laid via rows that closed M7 across the die (run route-1).
+- Under each bump row four 1.6 um M8 straps alternate VDD and VSS within the 20 um pad, and each bump column gets the same on M9. M8 drops to M5 at crossing stacks rather than to M6, because M6 and M8 both run east-west and joining them laid via rows that closed M7 across the die (run route-1). Each M5 to M8 stack has at most seven cut rows, so that its M6 and M7 pads are
+  534 nm tall; with a row of cuts across the whole 1.6 um strap they were 1.57 um, against the 640 nm that rule M6.W.2
+  allows on M6 (run signoff-2, partial DRC).
 
 IR drop
 ~~~~~~~

@@ -157,9 +157,10 @@ foreach inst $macros {
 # The tree builder copies clock gates down to their register groups and hangs each copy's test enable
 # on the original gate's scan_en leaf net, so a leaf net gains loads far from its buffer (on one
 # layout, 1,485 copies and 19 pins over the 320 ps slew limit at SS). The functional SDC holds scan_en
-# at 0, so the repairs below never see these nets. Each leaf keeps its loads within the reach of its
+# at 0, so the repairs below never see these nets. Each leaf keeps its SE pins within the reach of its
 # buffer, up to the leaf fanout; the rest are grouped by place under new leaf buffers, each fed from the
-# input of the nearest leaf buffer, so that the tree keeps its depth.
+# input of the nearest leaf buffer, so that the tree keeps its depth. Only SE pins move: the placement's
+# repairs leave some buffers of the tree on leaf nets, and moving those closed loops on a trial.
 proc manhattan {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
 set reach [expr {round($scan_enable_leaf_reach * $dbu)}]
 set leaves {}
@@ -170,7 +171,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst $at]
   set keyed {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} { continue }
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "SE"} { continue }
     lappend keyed [list [manhattan $at [[$iterm getInst] getLocation]] $iterm]
   }
   set kept 0
