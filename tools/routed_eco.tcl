@@ -33,9 +33,27 @@ report_slack "routed"
 # its own extraction, so setup and hold keep eco_setup_margin and eco_hold_margin in hand. Routing in each round
 # is bounded, so that a round that does not close ends and is taken back.
 remove_fillers
+# The routed repair's own setup pass changed nothing on one layout that missed by 105 ps, while a plain
+# setup repair on the same extraction closed it; so the plain repair comes first and the routed rounds
+# route its cells and mend hold and limits.
+repair_timing -setup -setup_margin $eco_setup_margin
+report_slack "setup repair"
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args $extract_args -repair_args {-skip_last_gasp} \
   -route_args [list -droute_time_limit $eco_route_seconds -output_drc $report_dir/drc.rpt]
+
+# CLEAN-UP ROUTING
+# The rounds' routing is bounded and may leave violations; the router is called again on the whole
+# design, at most twice, while any remain.
+tee -variable log "detailed_route -check_only -output_drc $report_dir/drc.rpt"
+set violations 0
+regexp {Number of violations = (\d+)} $log -> violations
+for {set call 1} {$call <= 2 && $violations ne "0"} {incr call} {
+  tee -variable log "detailed_route -output_drc $report_dir/drc.rpt -verbose 1"
+  set violations 0
+  regexp {.*Number of violations = (\d+)} $log -> violations
+  puts "eco: clean-up route call $call left $violations violations"
+}
 
 # FILL AND CHECKS
 filler_placement $fill_masters
