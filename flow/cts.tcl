@@ -157,25 +157,28 @@ foreach inst $macros {
 # The tree builder copies clock gates down to their register groups and hangs each copy's test enable
 # on the original gate's scan_en leaf net, so a leaf net gains loads far from its buffer (on one
 # layout, 1,485 copies and 19 pins over the 320 ps slew limit at SS). The functional SDC holds scan_en
-# at 0, so the repairs below never see these nets. Each leaf keeps its SE pins within the reach of its
-# buffer, up to the leaf fanout; the rest are grouped by place under new leaf buffers, each fed from the
+# at 0, so the repairs below never see these nets. Each net keeps the SE pins within the reach of its
+# driver, up to the leaf fanout; the rest are grouped by place under new leaf buffers, each fed from the
 # input of the nearest leaf buffer, so that the tree keeps its depth. Only SE pins move: the placement's
 # repairs leave some buffers of the tree on leaf nets, and moving those closed loops on a trial.
 proc manhattan {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
 set reach [expr {round($scan_enable_leaf_reach * $dbu)}]
 set leaves {}
-set moved {}
+set se_nets {}
 foreach inst [$block getInsts] {
-  if {![string match scan_en_leaf_* [$inst getName]]} { continue }
-  set at [$inst getLocation]
-  lappend leaves [list $inst $at]
-  set keyed {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "SE"} { continue }
-    lappend keyed [list [manhattan $at [[$iterm getInst] getLocation]] $iterm]
-  }
+  if {[string match scan_en_leaf_* [$inst getName]]} { lappend leaves [list $inst [$inst getLocation]] }
+  if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} { continue }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} { continue }
+  dict lappend se_nets [$iterm getNet] $iterm
+}
+set moved {}
+dict for {net iterms} $se_nets {
+  set driver [$net getFirstOutput]
+  set at [expr {$driver eq "NULL" || $driver eq "" ? {} : [[$driver getInst] getLocation]}]
+  set keyed [lmap iterm $iterms {list [expr {$at eq {} ? 1e12 : [manhattan $at [[$iterm getInst] getLocation]]}] $iterm}]
   set kept 0
-  foreach item [lsort -integer -index 0 $keyed] {
+  foreach item [lsort -real -index 0 $keyed] {
     lassign $item distance iterm
     if {$kept < $scan_enable_leaf_fanout && $distance <= $reach} { incr kept; continue }
     lappend moved $iterm
@@ -226,11 +229,6 @@ estimate_parasitics -placement
 # TIMING AND HOLD REPAIR
 # Setup is judged at SS and hold at FF; the SRAM inputs carry the macros' own 50 ps hold.
 repair_design
-# The scan_en nets, which the functional SDC holds at 0, are repaired for slew with scan_en released.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
