@@ -11,6 +11,10 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_propagated_clock [all_clocks]
+# scan_en is released from the functional SDC's case analysis, so that the repairs see the slew of its
+# nets, and its paths are false here: the shift mode times them.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 set report_dir $build_dir/eco
 file mkdir $report_dir
