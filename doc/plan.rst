@@ -113,10 +113,10 @@ Clock tree
 - No net of the tree runs more than 60 um between two of its cells. Unbuffered, the root net of ``clk_core`` ran 563 um once routed and put 225 ps between two of its loads at FF (run route-4).
 - Hold is repaired on the placement estimate after the tree and on the extracted layout by the ECO stage, never on global routes, where the tree's nets read far slower than they route.
 - The tree builder copies clock gates down to their register groups and hangs each copy's test enable on the original
-  gate's ``scan_en`` leaf. After the tree, each ``scan_en`` leaf keeps at most 16 SE pins within 25 um of its buffer, and
-  the other SE pins go under new leaf buffers grouped by place; the design repair then runs once with ``scan_en``
-  released from its case analysis, which otherwise hides these nets from it (19 SE pins over the 320 ps slew limit in
-  run signoff-2).
+  gate's ``scan_en`` leaf. After the tree, each net that carries SE pins keeps at most 16 of them within 25 um of its
+  driver, and the other SE pins go under new leaf buffers grouped by place. The routed ECO releases ``scan_en`` from
+  the functional case analysis, which otherwise hides these nets from the repairs (19 SE pins over the 320 ps slew
+  limit in run signoff-2), and takes its paths as false there.
 - The routed ECO keeps 8 ps of hold and 5 ps of setup in hand, since sign-off's extraction read hold 6 ps lower
   than the flow's on run signoff-2.
 
