@@ -95,5 +95,5 @@ What was not run
 ----------------
 
 - The bench checks that the semaphore write-back has been offered at the snapshot port before a release. The stricter rule, that the units have taken it, holds in the design but is not yet checked by the bench.
-- The gate-level runs of the bench on the synthesized and final netlists are part of the whole sign-off run and have not been run yet.
+- The gate-level runs of the bench on the synthesized and final netlists ran in the whole sign-off run signoff-3, on the netlists of route-4, and all 22 passed. They have not been run on the netlist of route-5.
 - Random snapshot latency per read is not measured against a cycle limit, since the specification gives none.

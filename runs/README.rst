@@ -16,6 +16,8 @@ route-3_    final          -228.3     -25.86    -0.2 (FF)  0 edges      56      
 signoff-1_  stopped        -717 (FF)  not read  +3.0 (FF)  n/a          unfinished  not taken
 route-4_    final          +19.9      0.00      +3.0 (FF)  3,802 edges  0           26,520
 signoff-2_  ended early    +30.1      0.00      -2.4 (SS)  n/a          135         not taken
+signoff-3_  stopped        +30.1      0.00      -2.4 (SS)  n/a          135         not taken
+route-5_    final          +6.0       0.00      +8.0 (FF)  4,174 edges  0           26,577
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -26,6 +28,9 @@ holding ``scan_en`` low by case analysis and timing chain 0's input on ``clk_mgm
 placement parasitics, route-2 to route-4 on the router's extraction, route-4 after its ECO stage.
 signoff-2 gives sign-off's own figures on the layout of route-4, and its DRC count is that of the two
 rules that stock blocks do not break, on 146 of the die's 726 windows.
+signoff-3 is the whole run on route-4, stopped in the timing audit after 22 checks; its DRC count is the
+same two rules on the same windows. route-5 is rebuilt by the committed scripts; its DRC figure is that
+of the flow's router checker.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -36,3 +41,5 @@ rules that stock blocks do not break, on 146 of the die's 726 windows.
 .. _signoff-1: signoff-1.rst
 .. _route-4: route-4.rst
 .. _signoff-2: signoff-2.rst
+.. _signoff-3: signoff-3.rst
+.. _route-5: route-5.rst
