@@ -113,5 +113,24 @@ Not checked in this record
 - Sign-off's own timing, electrical, power and IR checks on this layout.
 - The gate-level runs of the bench and the equivalence of the final netlist; signoff-3 passed both on
   route-4's netlists.
-- A partial sign-off run of lvs, grid, macros, power, IR drop, clocks and routing on this layout was
-  started after signoff-3; its outcome is in the closing lines below.
+- ``signoff run --only lvs,grid,macros,routing -j 8``, stopped in the routing check after 20 minutes:
+
+  .. code-block:: text
+
+     PASS  grid         7 of 7 items passed, 457 s
+     PASS  lvs          7 of 7 items passed, 662 s
+     FAIL  macros       15 of 16 items passed, 955 s
+             fail pending/*: nothing fails under the pending row tongs_cse:macros: remove the row
+
+  The macros check failed only on its stale pending row, now removed. The routing check had written four
+  strips of its tiles: 378 violations of the router's own rules (175 end-of-line keep-out, 45 min
+  width, 44 corner spacing, 42 metal spacing, 30 end-of-line spacing) on M1 to M7, where the flow's check
+  of the same database finds none. The min-width markers looked at sit on the small RECT patches that the
+  router adds beside vias (net ``_026892_`` at (66.68, 99.96) on M5, a 24 by 17 nm patch). Why the two
+  checks differ was not found; signoff-3's first strips on route-4 held the same kinds.
+- Power, IR drop and the clock check. A partial sign-off run of them was stopped after 45 minutes, since
+  the clock check brings in all six timing runs (about 17 minutes each) ahead of power. Two of those
+  timing runs had finished, and their reports give sign-off's own figures on this layout: functional
+  mode at FF, setup +213.6 ps and hold +3.8 ps (route-4: 0.0 ps); shift mode at TT, hold +10.2 ps; worst
+  slew 271 to 274 ps. These are figures from a stopped run, not judged items; the functional mode at SS,
+  where route-4 missed, was not reached.
