@@ -15,7 +15,7 @@ CTS_ARGS ?= -max_skew 25 -max_slew 80 -distance_between_buffers 60 -clone_clock_
 
 export NETLIST FUNC_SDC CTS_ARGS
 
-.PHONY: floorplan pdn scan place cts route eco final layout_check layout_check_final layout_picture final_picture clock_report power_sources
+.PHONY: floorplan pdn scan place cts route eco final layout_check layout_check_final layout_picture final_picture clock_report clock_report_final power_sources
 
 floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn/pdn.odb
@@ -95,6 +95,10 @@ power_sources: $(LAYOUT_DIR)/pdn/pdn.def
 
 clock_report: $(LAYOUT_DIR)/cts/cts.def
 	laypnr -exit scripts/clock_report.tcl
+
+# The same on the final layout, with the routed wires' extraction.
+clock_report_final: $(LAYOUT_DIR)/final/final.def
+	CLOCK_STAGE=final laypnr -exit scripts/clock_report.tcl
 
 layout_check: $(LAYOUT_DIR)/place/placed.def
 	openroad -exit -no_splash scripts/check_floorplan.tcl
