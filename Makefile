@@ -53,6 +53,13 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory shift_sim SHIFT_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory shift_timing
+	$(MAKE) --no-print-directory clock_report_final
+
+# The constraint audit of sign-off searches the paths from each input port on its own. This times such
+# searches on the layout and SS parasitics of the last sign-off run (SIGNOFF_DIR).
+.PHONY: port_search_time
+port_search_time:
+	openroad -exit -no_splash -threads 1 scripts/port_search_time.tcl
 
 # SHIFT TIMING
 # Shift-mode timing of the scan chains on the routed layout, with the clock ports aligned and with each
