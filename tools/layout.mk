@@ -71,7 +71,7 @@ $(LAYOUT_DIR)/route/route.odb $(LAYOUT_DIR)/route/route.def &: $(LAYOUT_DIR)/rou
 	  $(LAYOUT_TOOL) -exit flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
 # The ECO repairs timing and limits on the routed database and routes what it changed.
-$(LAYOUT_DIR)/eco/inputs.sha: tools/routed_eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route/route.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
+$(LAYOUT_DIR)/eco/inputs.sha: tools/routed_eco.tcl flow/clock_leaf_repair.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/route/route.def $(FUNC_SDC) /opt/signoff/sdc.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version)
 
 $(LAYOUT_DIR)/eco/eco.odb $(LAYOUT_DIR)/eco/eco.def &: $(LAYOUT_DIR)/eco/inputs.sha

@@ -37,6 +37,30 @@ report_slack "routed"
 # its own extraction, so setup and hold keep eco_setup_margin and eco_hold_margin in hand. Routing in each round
 # is bounded, so that a round that does not close ends and is taken back.
 remove_fillers
+
+# CLOCK LEAVES
+# Registers far from their leaf buffer move to a nearer leaf net of the same gate, or under a new buffer;
+# only the nets that changed are routed again.
+source flow/clock_leaf_repair.tcl
+global_route -start_incremental
+set changed [repair_clock_leaves]
+set new_cells [lmap inst [[ord::get_db_block] getInsts] { if {[string match clock_leaf_* [$inst getName]]} { set inst } else { continue } }]
+if {$new_cells ne {}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+foreach net $changed {
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -droute_time_limit $eco_route_seconds -output_drc $report_dir/drc.rpt
+extract_parasitics {*}$extract_args -for_timing
+report_slack "clock leaves"
+
 # The routed repair's own setup pass changed nothing on one layout that missed by 105 ps, while a plain
 # setup repair on the same extraction closed it; so the plain repair comes first and the routed rounds
 # route its cells and mend hold and limits.
