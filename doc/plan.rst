@@ -117,6 +117,10 @@ Clock tree
   driver, and the other SE pins go under new leaf buffers grouped by place. The routed ECO releases ``scan_en`` from
   the functional case analysis, which otherwise hides these nets from the repairs (19 SE pins over the 320 ps slew
   limit in run signoff-2), and takes its paths as false there.
+- A leaf net may reach registers far from its buffer, since the tree builder clusters them with its M5 wire estimate.
+  Routed on the lower metals, three such nets put 89 ps of slew on clock pins at TT, against sign-off's 60 ps (run
+  signoff-4). On each leaf net whose slew at SS passes 70 ps, the routed ECO moves every register more than 20 um
+  from the buffer to a nearer leaf net of the same gate, or under a new buffer beside it (run route-6).
 - The routed ECO keeps 8 ps of hold and 5 ps of setup in hand, since sign-off's extraction read hold 6 ps lower
   than the flow's on run signoff-2.
 
