@@ -37,8 +37,16 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival clk_scan]
+set chain0_in [get_ports {scan_in[0]}]
 set inputs [all_inputs -no_clocks]
+set inputs [lsearch -all -inline -not -exact $inputs $chain0_in]
 set_input_delay {*}$scan -max 3000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
+# Chain 0 starts on clk_mgmt flops, so its input counts from the clock at its first flop, which follows
+# the clk_mgmt port when the tester sets the two ports apart. That edge comes up to 160 ps ahead of the
+# mean arrival, which the clk_core flops set, so 3.2 ns here keeps at least 3.0 ns against the mean.
+set chain0_first [get_pins -of_objects [get_cells -of_objects [get_fanout -from $chain0_in -flat -endpoints_only]] -filter "name == CLK"]
+set_input_delay -clock clk_scan -reference_pin $chain0_first -max 3200 $chain0_in
+set_input_delay -clock clk_scan -reference_pin $chain0_first -min 0 $chain0_in
 set_output_delay {*}$scan -max 3000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
