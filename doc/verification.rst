@@ -52,24 +52,24 @@ Shift-mode timing with the clock ports apart
 setup at SS and hold at FF on the extracted wires, over every SI pin, the lockup latch and the scan outputs, with the
 two clock ports aligned and with each port 300 ps behind the other as source latency on the one shift clock. It
 checks that the offset shows on both sides of the lockup latch's paths, that ``scan_en`` reaches only SE pins and
-that no chain endpoint is unconstrained, and it fails on any negative slack. On the layout of route-5 it fails
-in one case:
+that no chain endpoint is unconstrained, and it fails on any negative slack. On the layout of route-6 it passes
+in every case:
 
 =================  ==============  ======================================================================
 case               hold at FF      worst path
 =================  ==============  ======================================================================
-ports aligned      +2.5 ps         engine 0's ``image_chunk`` to an SI pin of engine 3's ``side_word``
-clk_mgmt +300 ps   -141.3 ps       ``scan_in[0]`` to the SI pin of ``u_link.mgmt_tx_data[18]``
-clk_core +300 ps   +2.5 ps         the same path as with the ports aligned
+ports aligned      +2.3 ps         engine 0's ``image_chunk`` to an SI pin of engine 3's ``side_word``
+clk_mgmt +300 ps   +2.3 ps         the same path
+clk_core +300 ps   +2.3 ps         the same path
 =================  ==============  ======================================================================
 
 Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
-port late. The shift SDC times every port against the mean clock arrival of one ``clk_core`` register, so
-with ``clk_mgmt`` 300 ps late chain 0's first flop sees ``scan_in[0]`` change 300 ps early; that miss is
-open. On route-4 the same script found -3.6 ps with the ports aligned and with ``clk_core`` late, on
-``scan_in[1]`` into a flop behind a clock gate, and -149.1 ps with ``clk_mgmt`` late; an exploratory run
-there also found two chain paths between flops that missed hold by 1.8 and 1.2 ps. Route-5's ECO keeps
-8 ps of hold in hand where route-4's kept 3.
+port late. Until the shift SDC timed ``scan_in[0]`` from the clock at chain 0's first flop, which is on the
+``clk_mgmt`` tree, it counted every port from one ``clk_core`` register, and with ``clk_mgmt`` 300 ps late
+``scan_in[0]`` missed hold by 141.4 ps on route-6 (141.3 ps on route-5, 149.1 ps on route-4). On route-4 the
+script also found -3.6 ps with the ports aligned, on ``scan_in[1]`` into a flop behind a clock gate, and an
+exploratory run there found two chain paths that missed hold by 1.8 and 1.2 ps; the routed ECO has kept
+8 ps of hold in hand since route-5, where route-4's kept 3.
 
 The script holds SE at 1 on the scan flops rather than on the ``scan_en`` port, after checking that the port
 reaches only SE pins: with the port held, OpenSTA drops the clock gates' rising-edge arc and leaves 32,067
