@@ -108,3 +108,5 @@ Known weaknesses
 - With a random extra snapshot read latency per read, an overlapped swap takes about 1,400 cycles, because responses of different tags wait behind one another in the shared response buffer. No specification figure covers it.
 - The routed setup slack swings widely with small changes ahead of the clock tree: two trials that differed only in which ``scan_en`` loads were regrouped read +6.2 and -104.7 ps on the flow's extraction (run route-5). The ECO's plain setup repair closed the larger miss, but any change to the scripts before routing can move the layout's worst paths (the CRC terms and the aligner selects) by that much.
 - The scan_en regrouping after the clock tree once closed loops of buffers in the enable tree (trial a of route-5). The floorplan check on the final DEF found them; it runs in ``make signoff``, not in CI, which stops at placement.
+- The power grid misses the static IR drop limit by far: 26.8% on VDD and 11.6% on VSS against 2.4% (run signoff-5). No tile of the die drops less than about 3.5% even beside its bumps, so the fault lies in the grid itself as well as in how far the bumps are from the south edge; the plan's per-layer budget was never checked against a run before this one.
+- The clock leaf regrouping of the routed ECO hangs its new buffers on the parent nets of the old leaves, and the registers behind them arrive up to 30 ps later (run route-6). The clock-pin slew limit is met, but the plan's skew target is missed by more than before.

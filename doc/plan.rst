@@ -285,8 +285,9 @@ outline (width x height)                        Floorplan              die 326.4
 utilization                                     Floorplan              54.30% at the scan stage, 56.06% placed (place-1)
 SLVT share                                      Timing plan            7.5% of cells (synth-1)
 WNS and TNS at SS, ideal clocks                 Timing plan            +17.4 ps and 0 on clk_core, +122.5 ps on clk_mgmt (place-1)
-hold at FF, insertion delay and skew at SS      Timing plan            not yet measured: no clock tree
-workload power and IR drop                      IR drop                not yet measured: no routed layout
+hold at FF, insertion delay and skew at SS      Timing plan            hold +3.3 ps (signoff-5); clk_core 419 to 520 ps and 101.1 ps (route-6)
+clock-pin slew at TT, port registers at SS      Clock tree             57.2 ps; within 31.7 ps of the mean (route-6)
+workload power and IR drop                      IR drop                129.7 mW; drop 26.8% VDD, 11.6% VSS, against 2.4% (signoff-5)
 swap_cycles in the workload                     Swap cycles            1,052 (bench run workload)
 swap_cycles at 100 cycles of read latency       Memory latency         1,144 (bench run latency100)
 freeze and loop-counter latency                 Timing plan            2 and 4 cycles, held by bench assertions at 4 and 5

@@ -18,6 +18,9 @@ route-4_    final          +19.9      0.00      +3.0 (FF)  3,802 edges  0       
 signoff-2_  ended early    +30.1      0.00      -2.4 (SS)  n/a          135         not taken
 signoff-3_  stopped        +30.1      0.00      -2.4 (SS)  n/a          135         not taken
 route-5_    final          +6.0       0.00      +8.0 (FF)  4,174 edges  0           26,577
+signoff-4_  stopped        not timed  not read  not timed  n/a          52          not taken
+route-6_    final          +6.5       0.00      +7.9 (FF)  4,174 edges  0           26,599
+signoff-5_  partial        +15.3      0.00      +3.3 (FF)  n/a          52          not taken
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -30,7 +33,9 @@ signoff-2 gives sign-off's own figures on the layout of route-4, and its DRC cou
 rules that stock blocks do not break, on 146 of the die's 726 windows.
 signoff-3 is the whole run on route-4, stopped in the timing audit after 22 checks; its DRC count is the
 same two rules on the same windows. route-5 is rebuilt by the committed scripts; its DRC figure is that
-of the flow's router checker.
+of the flow's router checker, as is route-6's. signoff-4 and signoff-5 are partial runs of every check but
+the four that read the constraint audit, on route-5 (stopped in timing) and route-6; their DRC count is
+M4.S.2 alone, on the same 146 windows.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -43,3 +48,6 @@ of the flow's router checker.
 .. _signoff-2: signoff-2.rst
 .. _signoff-3: signoff-3.rst
 .. _route-5: route-5.rst
+.. _signoff-4: signoff-4.rst
+.. _route-6: route-6.rst
+.. _signoff-5: signoff-5.rst
