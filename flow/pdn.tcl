@@ -38,9 +38,9 @@ add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
 # M5 STRAPS CLEAR OF THE STAGE MACROS' PIN EDGES
 # Every wire from a stage macro's 512 M4 data pins turns up through M5 within a few microns of the pin
 # edge. A strap pair there left the router's last violations on one run (all within 2.3 um of engine
-# 2's pin edge, where a pair stood 1.8 um inside the macro). The M5 offset is chosen on the track grid
-# so that the pairs, and the doubled ones around the keep-out halfway between them, stand as far as
-# they can from the pin edges of the macros with the most pins.
+# 2's pin edge, where a pair stood 1.8 um inside the macro). The straps keep their pitch but for the
+# pairs that would stand within the clearance of a pin edge of the macros with the most pins; those
+# move to the nearer side of that band, on the track grid.
 set pin_edges {}
 set most_pins 0
 foreach inst [$block getInsts] {
@@ -56,57 +56,66 @@ foreach inst [$block getInsts] {
   if {[llength $pins_x] > $most_pins} { set most_pins [llength $pins_x]; set pin_edges {} }
   if {[llength $pins_x] == $most_pins} { lappend pin_edges $edge }
 }
+set m5_width [dict get $pdn_m5 width]
+set m5_spacing [dict get $pdn_m5 spacing]
 set m5_pitch [dict get $pdn_m5 pitch]
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
 set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
 set m5_track [microns [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
-set m5_pair [expr {2 * [dict get $pdn_m5 width] + [dict get $pdn_m5 spacing]}]
-set best_offset 0.0
-set best_clearance -1.0
-for {set offset 0.0} {$offset < $m5_pitch} {set offset [expr {$offset + $m5_track}]} {
-  set clearance 1e9
+set m5_straps {}
+set moved 0
+for {set x [expr {$core_lx + $m5_pitch / 2.0}]} {$x + $m5_pair < $core_ux} {set x [expr {$x + $m5_pitch}]} {
+  set start $x
   foreach edge $pin_edges {
-    set shifts [list 0.0]
-    if {abs($edge - $keepout_cx) < $pdn_dense_reach + $m5_pitch} { lappend shifts [expr {$m5_pitch / 2.0}] }
-    foreach shift $shifts {
-      set start [expr {$core_lx + $offset + $shift}]
-      set gap [expr {fmod($edge - $start, $m5_pitch)}]
-      if {$gap < 0} { set gap [expr {$gap + $m5_pitch}] }
-      set clearance [expr {min($clearance, $gap - $m5_pair, $m5_pitch - $gap)}]
+    set low [expr {$edge - $pdn_m5_pin_clearance - $m5_pair}]
+    set high [expr {$edge + $pdn_m5_pin_clearance}]
+    if {$start > $low && $start < $high} {
+      set start [expr {$start - $low < $high - $start ? $low : $high}]
+      incr moved
     }
   }
-  if {$clearance > $best_clearance} { set best_clearance $clearance; set best_offset $offset }
+  lappend m5_straps [expr {round(($start - $core_lx) / $m5_track) * $m5_track}]
 }
-puts [format "pdn: M5 offset %.3f um, pairs at least %.2f um from %d pin edges of %d pins" $best_offset $best_clearance \
-  [llength $pin_edges] $most_pins]
 
-# M5 AND M6 STRAPS
-# M5 is doubled in a band around the keep-out. M6 is the only horizontal layer over the stage macros,
-# whose pin edges it must also serve, so its straps keep the plain pitch there.
-foreach {layer setting low high centre} [list M5 $pdn_m5 $core_lx $core_ux $keepout_cx M6 $pdn_m6 $core_ly $core_uy $keepout_cy] {
+# The semaphore SRAMs are 8.4 um wide, so the plain pitch crosses each with two pairs at most, and the
+# stacks of those two pairs carried all of its current. Their columns get a pair between every two.
+set extra 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $pdn_dense_macro} { continue }
+  set box [$inst getBBox]
+  foreach offset $m5_straps {
+    set start [expr {$core_lx + $offset + $m5_pitch / 2.0}]
+    if {$start >= [microns [$box xMin]] && $start + $m5_pair <= [microns [$box xMax]]} {
+      lappend m5_straps [expr {round(($start - $core_lx) / $m5_track) * $m5_track}]
+      incr extra
+    }
+  }
+}
+set m5_straps [lsort -real -unique $m5_straps]
+puts [format "pdn: %d M5 pairs at a %.1f um pitch, %d moved to %.1f um from %d pin edges of %d pins, %d over %s" \
+  [llength $m5_straps] $m5_pitch $moved $pdn_m5_pin_clearance [llength $pin_edges] $most_pins $extra $pdn_dense_macro]
+
+# M5 STRAPS
+# There are no M6 straps. M5 at this pitch and the M8 mesh leave them little current to carry, and M6 is
+# the only horizontal layer over the stage macros.
+foreach offset $m5_straps {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $offset \
+    -number_of_straps 1
+}
+
+# M8 AND M9 MESH
+# Both layers are a mesh over the whole core. Each strap pitch fits a whole number of times into a bump
+# pad, so every pad, VDD or VSS, holds the same number of straps of each net, inset equally from its
+# edges. M9 straps are then fed at the same points under every bump.
+foreach {layer setting low centre} [list M8 $pdn_m8 $core_ly $keepout_cy M9 $pdn_m9 $core_lx $keepout_cx] {
   set width [dict get $setting width]
   set spacing [dict get $setting spacing]
   set pitch [dict get $setting pitch]
-  set offset [expr {$layer eq "M5" ? $best_offset : $pitch / 4.0}]
+  set pairs [expr {int($pdn_bump_pad / $pitch)}]
+  set inset [expr {($pdn_bump_pad - $pairs * $pitch + $spacing) / 2.0}]
+  set offset [expr {fmod($centre - $pdn_bump_pad / 2.0 + $inset + $width / 2.0 - $low, $pitch)}]
+  if {$offset < 0} { set offset [expr {$offset + $pitch}] }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
-  if {$layer ne "M5"} { continue }
-  set half [expr {fmod($offset + $pitch / 2.0, $pitch)}]
-  set first [expr {ceil(($centre - $pdn_dense_reach - $low - $half) / $pitch) * $pitch + $half}]
-  set count [expr {int(2.0 * $pdn_dense_reach / $pitch)}]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $first -number_of_straps $count
-}
-
-# M8 and M9 straps under the bump rows and columns
-# The bump grid has a site at the keep-out centre; each row and column carries two VDD/VSS pairs
-# inside the pad, at -7.5, -2.5, +2.5 and +7.5 um of its centre line.
-set width [dict get $pdn_top width]
-set spacing [dict get $pdn_top spacing]
-set pair [expr {$width + $spacing}]
-foreach {layer low centre} [list M8 $core_ly $keepout_cy M9 $core_lx $keepout_cx] {
-  foreach shift [list [expr {-1.5 * $pair}] [expr {0.5 * $pair}]] {
-    set offset [expr {fmod($centre + $shift - $width / 2.0 - $low, $pdn_bump_pitch)}]
-    if {$offset < 0} { set offset [expr {$offset + $pdn_bump_pitch}] }
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pdn_bump_pitch -offset $offset
-  }
 }
 
 # M8 comes down to the M5 straps where it crosses them, so that M7 carries only the landings of those
@@ -114,8 +123,7 @@ foreach {layer low centre} [list M8 $core_ly $keepout_cy M9 $core_lx $keepout_cx
 # one lies over a strap of the other, which closed M7 across the whole width of the die.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m5_m8 -max_rows 7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m5_m8 -max_rows $pdn_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 # MACRO GRID
@@ -123,6 +131,70 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# STACKS ON EVERY OTHER M8 STRAP
+# Every M5 to M8 stack leaves a pad on M6 that closes the M6 tracks it covers, and with a stack on every
+# M8 strap those pads closed a band of M6 every 2.5 um (run route-9). So M8 comes down on every other
+# strap of each net only, which keeps the M5 span between stacks at 10 um, but for the straps within
+# 10 um of the south and north core edges, which feed the edge rows from one side, and over the
+# semaphore SRAMs, which draw the most current for their width.
+set dense_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $pdn_dense_macro} { lappend dense_boxes [$inst getBBox] }
+}
+set edge_reach [expr {round(2 * [dict get $pdn_m8 pitch] * $dbu)}]
+set removed 0
+foreach net_name {VSS VDD} {
+  set net [$block findNet $net_name]
+  set rows {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M8"} { lappend rows [expr {([$sbox yMin] + [$sbox yMax]) / 2}] }
+    }
+  }
+  set rows [lsort -integer -unique $rows]
+  set doomed {}
+  set patches {}
+  set sites [dict create]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[[$sbox getTechLayer] getName] in {M6 M7}} { lappend patches $sbox }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      if {[[$via getBottomLayer] getName] ni {M5 M6 M7} || [[$via getTopLayer] getName] ni {M6 M7 M8}} { continue }
+      lassign [$sbox getViaXY] x y
+      set row [lsearch -exact -integer $rows $y]
+      if {$row < 0 || $row % 2 == 0} { continue }
+      if {$y < [$core yMin] + $edge_reach || $y > [$core yMax] - $edge_reach} { continue }
+      set dense 0
+      foreach box $dense_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set dense 1; break }
+      }
+      if {$dense} { continue }
+      lappend doomed $sbox
+      dict set sites "$x $y" 1
+    }
+  }
+
+  # The generator also draws a patch of M6 at each stack, and it goes with the cuts.
+  foreach sbox $patches {
+    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    foreach site [dict keys $sites] {
+      lassign $site site_x site_y
+      if {$site_x >= [$sbox xMin] && $site_x <= [$sbox xMax] && $site_y >= [$sbox yMin] && $site_y <= [$sbox yMax]} {
+        lappend doomed $sbox
+        break
+      }
+    }
+  }
+  foreach sbox $doomed { odb::dbSBox_destroy $sbox }
+  incr removed [dict size $sites]
+}
+puts "pdn: $removed stacks taken off the odd M8 rows"
 
 # M8 and M9 have no resistance in the platform, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance $pdn_m8_res

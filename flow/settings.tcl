@@ -70,13 +70,15 @@ set fp_pin_sides {
 # POWER GRID
 set pdn_rail_width 0.018
 set pdn_rail_pitch 0.54
-set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8}
-set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8}
-set pdn_dense_reach 36.0               ;# half-width of the band of doubled M5 and M6 straps around the keep-out
-set pdn_top {width 1.6 spacing 3.4}    ;# M8 and M9, two VDD/VSS pairs under each bump row and column
+set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4}
+set pdn_m5_pin_clearance 2.2          ;# um from a stage macro's pin edge to the nearest M5 strap
+set pdn_m8 {width 1.5 spacing 1.0 pitch 5.0}    ;# four VDD/VSS pairs in each bump pad
+set pdn_m9 {width 1.5 spacing 1.0 pitch 5.0}
 set pdn_bump_pitch 45.0
 set pdn_bump_pad 20.0
 set pdn_cut_pitch_m5_m8 {0.34 0.08}
+set pdn_stack_rows 3                    ;# cut rows of an M5 to M8 stack, and so the height of its M6 pad
+set pdn_dense_macro fakeram7_256x32    ;# macros whose columns get M5 at half the pitch
 set pdn_cut_pitch_m8_m9 0.114
 set pdn_m8_res 8.4e-3
 set pdn_m9_res 8.9e-3
