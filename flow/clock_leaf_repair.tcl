@@ -4,12 +4,17 @@
 # clock-pin limit (89 ps at TT on route-5, against 60). On a leaf net whose slew at SS passes
 # clock_leaf_slew, each register beyond clock_leaf_reach of the buffer moves to the nearest leaf net of
 # the same gate whose buffer is within reach and arrives within clock_leaf_window of its own. Those left
-# go, in groups, under a new buffer beside them, fed from the input of the old one.
+# go, in groups, under a new buffer beside them, fed from the input of the old one. A leaf net takes
+# moved registers only up to clock_leaf_take pins, because one that took seven on route-10 left its
+# registers at 72 ps at TT. A leaf net over the slew with no register out of reach, or with more than
+# clock_leaf_take within reach, also splits: the farther half of those within reach goes under a new
+# buffer.
 # Sourced by the routed ECO, with the design timed on its extraction.
 set clock_leaf_slew 70.0               ;# ps at SS, about 52 ps at TT
 set clock_leaf_reach 20.0              ;# um from a leaf buffer to its registers
 set clock_leaf_window 15.0             ;# ps between the old and the new buffer's arrival
 set clock_leaf_fanout 20
+set clock_leaf_take 12                 ;# pins of a leaf net that takes moved registers
 set clock_leaf_buffer BUFx6f_ASAP7_75t_SL ;# under a clock gate that drives registers itself
 
 proc clock_leaf_location {inst} {
@@ -104,6 +109,17 @@ proc repair_clock_leaves {} {
         set distance [clock_leaf_distance $home [clock_leaf_location [$iterm getInst]]]
         if {$distance > $reach} { lappend far [list $distance $iterm] }
       }
+      set near [expr {[llength $loads] - [llength $far]}]
+      if {$far eq {} || $near > $::clock_leaf_take} {
+        set far_pins [lmap item $far { lindex $item 1 }]
+        set by_distance [lsort -integer -decreasing -index 0 [lmap iterm $loads {
+          if {[lsearch -exact $far_pins $iterm] >= 0} { continue }
+          list [clock_leaf_distance $home [clock_leaf_location [$iterm getInst]]] $iterm
+        }]]
+        set split [lrange $by_distance 0 [expr {$near / 2 - 1}]]
+        set far [concat $far $split]
+        puts [format "clock leaves: %s at %.1f ps with %d registers within reach, %d split off" [$net getName] $worst $near [llength $split]]
+      }
       set left {}
       foreach item [lsort -integer -decreasing -index 0 $far] {
         set iterm [lindex $item 1]
@@ -114,7 +130,7 @@ proc repair_clock_leaves {} {
           if {$other eq $net} { continue }
           lassign $facts place other_arrival pins
           if {$other_arrival eq {} || $arrival eq {}} { continue }
-          if {abs($other_arrival - $arrival) > $::clock_leaf_window || $pins >= $::clock_leaf_fanout + 1} { continue }
+          if {abs($other_arrival - $arrival) > $::clock_leaf_window || $pins >= $::clock_leaf_take} { continue }
           set distance [clock_leaf_distance $at $place]
           if {$distance <= $reach && ($best eq {} || $distance < $best_distance)} { set best $other; set best_distance $distance }
         }
