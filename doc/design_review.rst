@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ``tongs_cse`` was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review worked six more cases through the plan after the first review's fixes. Each row below is a fault shown by a concrete case, with its fix in the specification. Where a later fix replaced an earlier one, the row says so. The last column names the bench run or other check that shows the fix. Every bench run named here passes on the RTL as committed.
+The plan of ``tongs_cse`` was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review worked six more cases through the plan after the first review's fixes. When the power grid became a mesh (rows G1 to G4), the new grid plan was reviewed the same way. Each row below is a fault shown by a concrete case, with its fix in the specification. Where a later fix replaced an earlier one, the row says so. The last column names the bench run or other check that shows the fix. Every bench run named here passes on the RTL as committed.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,27 @@ The plan of ``tongs_cse`` was reviewed before design work by reviewers who had n
      - Every completion status stays in the core domain until the link reports its last flit sent and is sent again after a management reset, so it may arrive twice. The plan held the status only for a swap still running.
      - link_reset, with the credits withheld before the reset, and the link model (doc/models.rst)
 
+   * - G1
+     - The plan's text counted two feed points a bump, left over from the grid of route-6, while the mesh puts four straps of each net in every pad. With two points and the logic around the keep-out at 22 mW, the drop there reached 17.8 mV, over the 16.8 mV limit.
+     - medium
+     - The text now counts four points a bump (52 on VDD, 56 on VSS), which ``scripts/bump_sources.tcl`` writes from the grid. Feeding at every crossing of M8 and M9 inside a pad, as the finding proposed, is not taken: one point per strap is the plainer reading of the feed rule and gives the higher drop.
+     - sign-off's ir check on route-9 (run signoff-6)
+   * - G2
+     - M6 straps at a 10.8 um pitch drift 0.8 um a pair against the 5 um M8 pattern, so some stack pads overlap an M6 strap of the other net (a short) or merge with one of their own into a 665 nm tall shape, over the 640 nm of rule M6.W.2.
+     - high
+     - The grid has no M6 straps. M5 at 5.4 um and the M8 mesh carry their current.
+     - DRC on route-9 (run signoff-6)
+   * - G3
+     - A semaphore SRAM is 8.4 um wide, so at a 5.4 um pitch only one or two VDD straps cross it and their stacks carry its 8.4 mA: about 6.6 mV in stacks and M5 alone, over the 5 mV share of M5 to M7.
+     - medium
+     - The semaphore SRAMs' columns get an M5 pair between every two, so four pairs cross each.
+     - sign-off's ir check on route-9 (run signoff-6)
+   * - G4
+     - The plan claimed the mesh costs no routing tracks. Stacks on every crossing close an 11-track band of M6 at every M8 strap, 28% of M6 over the whole core, where the old grid closed 6%, and M5 doubles its straps.
+     - high
+     - Stacks have three cut rows (214 nm pads), and over the stage and context SRAMs, where M6 is the only horizontal layer, only every other M8 strap comes down. The plan states the losses. Run route-7 showed the failing case: seven-row stacks everywhere took the routed setup slack to -510 ps.
+     - global routing of route-7 and route-9
+
 One further finding was examined and not taken. It counted the clock insertion delay into the AXI output budget and found a violation at SS. Port budgets count from the mean clock arrival at the port registers, so the insertion cancels except for its derate. The finding did show that the insertion target was missing, and the plan now states it (section Clock tree).
 
 Known weaknesses
@@ -108,5 +129,6 @@ Known weaknesses
 - With a random extra snapshot read latency per read, an overlapped swap takes about 1,400 cycles, because responses of different tags wait behind one another in the shared response buffer. No specification figure covers it.
 - The routed setup slack swings widely with small changes ahead of the clock tree: two trials that differed only in which ``scan_en`` loads were regrouped read +6.2 and -104.7 ps on the flow's extraction (run route-5). The ECO's plain setup repair closed the larger miss, but any change to the scripts before routing can move the layout's worst paths (the CRC terms and the aligner selects) by that much.
 - The scan_en regrouping after the clock tree once closed loops of buffers in the enable tree (trial a of route-5). The floorplan check on the final DEF found them; it runs in ``make signoff``, not in CI, which stops at placement.
-- The power grid misses the static IR drop limit by far: 26.8% on VDD and 11.6% on VSS against 2.4% (run signoff-5). No tile of the die drops less than about 3.5% even beside its bumps, so the fault lies in the grid itself as well as in how far the bumps are from the south edge; the plan's per-layer budget was never checked against a run before this one.
-- The clock leaf regrouping of the routed ECO hangs its new buffers on the parent nets of the old leaves, and the registers behind them arrive up to 30 ps later (run route-6). The clock-pin slew limit is met, but the plan's skew target is missed by more than before.
+- The power grid meets the static IR limit with about a third in hand (1.66% on VDD and 1.41% on VSS against 2.4%, run signoff-6 on route-10), but only with M8 coming down to M5 on every other strap. The stacks' pads close M6 tracks, and the global routing of the same grid with stacks on every strap over the logic read -445 ps (run route-9), so the grid and the routing of the engine pin edges are held in a narrow balance.
+- The clock-tree stage leaves 104 buffers (``clkgate_enable*``) on scan_en leaf nets with no load, once it has moved the SE pins they fed to new leaf buffers (run route-11). They drive nothing, but they are dead cells and the shift-timing script fails on them.
+- The clock leaf regrouping of the routed ECO hangs its new buffers on the parent nets of the old leaves, and the registers behind them arrive up to 30 ps later (run route-6). The clock-pin slew limit is met (58.2 ps at TT on route-11), but the plan's skew target is missed by more than before, and on route-10 the regrouping itself overloaded a leaf net until the ECO capped the registers a leaf may take.
