@@ -102,22 +102,22 @@ The plan of ``tongs_cse`` was reviewed before design work by reviewers who had n
      - The plan's text counted two feed points a bump, left over from the grid of route-6, while the mesh puts four straps of each net in every pad. With two points and the logic around the keep-out at 22 mW, the drop there reached 17.8 mV, over the 16.8 mV limit.
      - medium
      - The text now counts four points a bump (52 on VDD, 56 on VSS), which ``scripts/bump_sources.tcl`` writes from the grid. Feeding at every crossing of M8 and M9 inside a pad, as the finding proposed, is not taken: one point per strap is the plainer reading of the feed rule and gives the higher drop.
-     - sign-off's ir check on route-9 (run signoff-6)
+     - sign-off's ir check on route-10 (run signoff-6)
    * - G2
      - M6 straps at a 10.8 um pitch drift 0.8 um a pair against the 5 um M8 pattern, so some stack pads overlap an M6 strap of the other net (a short) or merge with one of their own into a 665 nm tall shape, over the 640 nm of rule M6.W.2.
      - high
      - The grid has no M6 straps. M5 at 5.4 um and the M8 mesh carry their current.
-     - DRC on route-9 (run signoff-6)
+     - DRC on route-11 (run signoff-7)
    * - G3
      - A semaphore SRAM is 8.4 um wide, so at a 5.4 um pitch only one or two VDD straps cross it and their stacks carry its 8.4 mA: about 6.6 mV in stacks and M5 alone, over the 5 mV share of M5 to M7.
      - medium
-     - The semaphore SRAMs' columns get an M5 pair between every two, so four pairs cross each.
-     - sign-off's ir check on route-9 (run signoff-6)
+     - The semaphore SRAMs' columns get an M5 pair between every two, so three pairs cross each.
+     - sign-off's ir check on route-10 (run signoff-6)
    * - G4
      - The plan claimed the mesh costs no routing tracks. Stacks on every crossing close an 11-track band of M6 at every M8 strap, 28% of M6 over the whole core, where the old grid closed 6%, and M5 doubles its straps.
      - high
-     - Stacks have three cut rows (214 nm pads), and over the stage and context SRAMs, where M6 is the only horizontal layer, only every other M8 strap comes down. The plan states the losses. Run route-7 showed the failing case: seven-row stacks everywhere took the routed setup slack to -510 ps.
-     - global routing of route-7 and route-9
+     - Stacks have three cut rows (214 nm pads), and only every other M8 strap of each net comes down, but near the south and north edges and over the semaphore SRAMs. The plan states the losses. Run route-7 showed the failing case: seven-row stacks everywhere took the routed setup slack to -510 ps.
+     - global routing of route-7, route-9 and route-10
 
 One further finding was examined and not taken. It counted the clock insertion delay into the AXI output budget and found a violation at SS. Port budgets count from the mean clock arrival at the port registers, so the insertion cancels except for its derate. The finding did show that the insertion target was missing, and the plan now states it (section Clock tree).
 
