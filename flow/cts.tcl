@@ -217,6 +217,35 @@ while {$pool ne {}} {
 }
 puts "cts: [llength $moved] scan_en loads moved off their leaves under $group new leaf buffers"
 
+# A buffer that the tree builder put on a scan_en leaf net can lose every SE pin it fed to the moves
+# above (104 on route-11). It then drives nothing, and the shift timing finds scan_en reaching a pin
+# that is no SE pin. Such buffers go, and so does a buffer up the tree that they leave without a load.
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+# The moved pins' former nets are the candidates.
+set emptied [dict keys $se_nets]
+set removed 0
+while {$emptied ne {}} {
+  set next {}
+  foreach net [lsort -unique $emptied] {
+    if {[net_loads $net] > 0} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { continue }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
+    set feed [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$feed ne "NULL" && $feed ne ""} { lappend next $feed }
+  }
+  set emptied $next
+}
+puts "cts: $removed scan_en buffers left without a load removed"
+
 global_connect
 detailed_placement
 
