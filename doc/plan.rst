@@ -114,13 +114,17 @@ Clock tree
 - Hold is repaired on the placement estimate after the tree and on the extracted layout by the ECO stage, never on global routes, where the tree's nets read far slower than they route.
 - The tree builder copies clock gates down to their register groups and hangs each copy's test enable on the original
   gate's ``scan_en`` leaf. After the tree, each net that carries SE pins keeps at most 16 of them within 25 um of its
-  driver, and the other SE pins go under new leaf buffers grouped by place. The routed ECO releases ``scan_en`` from
+  driver, and the other SE pins go under new leaf buffers grouped by place. A buffer of the tree builder's on such
+  a net that loses every SE pin it fed is taken out, with any buffer above it left without a load (104 from
+  route-12 on; route-11 kept them, and the shift timing failed on them). The routed ECO releases ``scan_en`` from
   the functional case analysis, which otherwise hides these nets from the repairs (19 SE pins over the 320 ps slew
   limit in run signoff-2), and takes its paths as false there.
 - A leaf net may reach registers far from its buffer, since the tree builder clusters them with its M5 wire estimate.
   Routed on the lower metals, three such nets put 89 ps of slew on clock pins at TT, against sign-off's 60 ps (run
   signoff-4). On each leaf net whose slew at SS passes 70 ps, the routed ECO moves every register more than 20 um
-  from the buffer to a nearer leaf net of the same gate, or under a new buffer beside it (run route-6).
+  from the buffer to a nearer leaf net of the same gate, or under a new buffer beside it (run route-6). A leaf net
+  takes moved registers only while it has fewer than 12 pins, and one over the slew with no register that far, or
+  more than 12 within reach, hands the farther half of those to a new buffer (run route-11).
 - The routed ECO keeps 8 ps of hold and 5 ps of setup in hand, since sign-off's extraction read hold 6 ps lower
   than the flow's on run signoff-2.
 
@@ -198,29 +202,33 @@ SLVT is limited to 32% of the cells, so synthesis maps to LVT first and uses SLV
 Power grid
 ----------
 
-- M1 and M2 rails run on every row.
-- Vertical M5 and horizontal M6 straps carry current down from M8 (horizontal) and M9 (vertical), which run under the bump rows and columns. M7 has only the via landings the stack needs. M5 straps also land on the macros' M4 power pins.
-- The straps are densest around the keep-out, where the missing bump leaves the thinnest feed and the aligners and CRC trees draw the most current.
-- The buses that cross from north to south run on M5 and M7 between the straps, so the strap pitch there is set together with the routing demand.
-- As built (route-2), M5 straps are 0.12 um and M6 straps 0.288 um wide at a 10.8 um pitch, and M5's pitch halves to 5.4 um within 36 um of the keep-out. M6 keeps its plain pitch there, because doubled M6 straps took the tracks that the pin edges of engines 1 and 2 need (run route-1).
-- The M5 offset keeps every strap pair at least 2.2 um from the pin edges of the eight stage macros, where the wires from the 512 data pins turn up through M5. A pair 1.8 um inside engine 2's pin edge had left all the router's last violations (run route-4).
-- Under each bump row four 1.6 um M8 straps alternate VDD and VSS within the 20 um pad, and each bump column gets the same on M9. M8 drops to M5 at crossing stacks rather than to M6, because M6 and M8 both run east-west and joining them laid via rows that closed M7 across the die (run route-1). Each M5 to M8 stack has at most seven cut rows, so that its M6 and M7 pads are
-  534 nm tall; with a row of cuts across the whole 1.6 um strap they were 1.57 um, against the 640 nm that rule M6.W.2
-  allows on M6 (run signoff-2, partial DRC).
+- M1 and M2 rails run on every row. Vertical M5 straps join them and carry current down from a mesh of M8 (horizontal) and M9 (vertical) straps that covers the whole core. M5 straps also land on the macros' M4 power pins. M7 has only the via landings the stacks need, and M6 has those and no straps.
+- M8 and M9 straps are 1.5 um wide, with 1.0 um between VDD and VSS and a pair every 5 um. Each 20 um bump pad then holds four straps of each net, 0.5 um in from its edges, and every bump is fed at four points. M8 and M9 carry no signals, so the mesh takes no routing tracks.
+- M5 straps are 0.12 um wide, a VDD/VSS pair every 5.4 um. The semaphore SRAMs are 8.4 um wide and draw about 8 mA each, so their columns get a pair between every two.
+- M8 comes down to the M5 straps through stacks of three cut rows, whose pads on M6 and M7 are 214 nm tall. Each pad closes about six M6 tracks where it stands, so M8 comes down on every other strap of each net only, and a band of M6 closes every 5 um rather than every 2.5 um. That keeps the M5 span between stacks at 10 um. Within 10 um of the south and north core edges, whose rows are fed from one side, and over the semaphore SRAMs, every M8 strap comes down (run route-10).
+- M8 stops at the keep-out, which is blocked on M1 to M8, and M9 crosses it. The site at the keep-out's centre has no bump, and the mesh carries the neighbouring bumps' current round it, so the straps need no extra density there.
+- M5 pairs keep at least 2.2 um from the pin edges of the eight stage macros, where the wires from the 512 data pins turn up through M5. The straps that would stand closer move to the nearer side of that band. A pair 1.8 um inside engine 2's pin edge had left all the router's last violations (run route-4).
+- M8 drops to M5 at crossing stacks rather than to M6, because M6 and M8 both run east-west and joining them laid via rows that closed M7 across the die (run route-1).
+- Until route-6, M8 and M9 ran only under the bump rows and columns (four 1.6 um straps within each pad), M5 had a 10.8 um pitch, halved within 36 um of the keep-out, and M6 had 0.288 um straps at 10.8 um. Current then crossed up to 20 um of 0.12 um M5 between M8 rows, and the strips north and south of the outer bump rows, about 30 um deep, had no M8 or M9 at all. The drop was 26.8% on VDD (run signoff-5). Stacks on every crossing met the IR limit in trials, but with seven cut rows they closed more than a quarter of the M6 tracks and the routed setup slack fell to -510 ps (run route-7), and with three rows the global route still read -445 ps (run route-9).
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% of each rail at 1.25 times the power of the swap workload. Static drop is linear in current, so at the workload's own power, which sign-off measures, the limit is 3% / 1.25 = 2.4%, or 16.8 mV at 0.7 V. Each SRAM is taken at 3 mW on top of its Liberty power. The block is flat, so the whole limit is its own, from its bumps to its cells.
 
-===================  ==========  ===================================================
-part of the grid     share       figure from the first power-grid run
-===================  ==========  ===================================================
-M8 and M9            8.0 mV      to be fixed from the first synthesis and placement
-M5 to M7             5.0 mV      to be fixed from the first synthesis and placement
-M1 and M2 rails      3.8 mV      to be fixed from the first synthesis and placement
-total                16.8 mV     to be fixed from the first synthesis and placement
-===================  ==========  ===================================================
+===================  ==========
+part of the grid     share
+===================  ==========
+M8 and M9            8.0 mV
+M5 to M7             5.0 mV
+M1 and M2 rails      3.8 mV
+total                16.8 mV
+===================  ==========
+
+Sign-off measures the whole drop, not its parts: 11.6 mV on VDD and 9.9 mV on VSS on the mesh of route-10
+(run signoff-6). Trial solves of the route-6 grid, with one group of layers at a time set near zero
+resistance, showed where that grid lost most (runs/route-7.rst); the split of the mesh's drop among the
+parts above was not measured.
 
 Floorplan
 ---------
@@ -269,7 +277,7 @@ The keep-out for the cluster's thermal sensor and droop detector is 24 x 24 um. 
 Bumps
 ~~~~~
 
-The package's bumps lie on a 45 um grid, VDD and VSS alternating in a checkerboard. The grid's origin puts one site at the keep-out's centre, and that site has no bump. Each bump is a 20 um pad, and the IR analysis feeds it at every point where its M9 straps cross the pad, 26 points on VDD and 28 on VSS over the frozen outline. ``scripts/bump_sources.tcl`` writes them from the grid into the sign-off configuration.
+The package's bumps lie on a 45 um grid, VDD and VSS alternating in a checkerboard. The grid's origin puts one site at the keep-out's centre, and that site has no bump. Each bump is a 20 um pad, and the IR analysis feeds it at every point where its M9 straps cross the pad, 52 points on VDD and 56 on VSS over the frozen outline. ``scripts/bump_sources.tcl`` writes them from the grid into the sign-off configuration.
 
 Figures
 -------
@@ -285,9 +293,9 @@ outline (width x height)                        Floorplan              die 326.4
 utilization                                     Floorplan              54.30% at the scan stage, 56.06% placed (place-1)
 SLVT share                                      Timing plan            7.5% of cells (synth-1)
 WNS and TNS at SS, ideal clocks                 Timing plan            +17.4 ps and 0 on clk_core, +122.5 ps on clk_mgmt (place-1)
-hold at FF, insertion delay and skew at SS      Timing plan            hold +3.3 ps (signoff-5); clk_core 419 to 520 ps and 101.1 ps (route-6)
-clock-pin slew at TT, port registers at SS      Clock tree             57.2 ps; within 31.7 ps of the mean (route-6)
-workload power and IR drop                      IR drop                129.7 mW; drop 26.8% VDD, 11.6% VSS, against 2.4% (signoff-5)
+hold at FF, insertion delay and skew at SS      Timing plan            hold +3.5 ps (signoff-8); clk_core 414 to 495 ps and 81.0 ps (route-12)
+clock-pin slew at TT, port registers at SS      Clock tree             58.3 ps; within 42.3 ps of the mean (route-12)
+workload power and IR drop                      IR drop                128 mW; drop 1.66% VDD, 1.41% VSS, against 2.4% (signoff-8)
 swap_cycles in the workload                     Swap cycles            1,052 (bench run workload)
 swap_cycles at 100 cycles of read latency       Memory latency         1,144 (bench run latency100)
 freeze and loop-counter latency                 Timing plan            2 and 4 cycles, held by bench assertions at 4 and 5
