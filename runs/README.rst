@@ -21,6 +21,18 @@ route-5_    final          +6.0       0.00      +8.0 (FF)  4,174 edges  0       
 signoff-4_  stopped        not timed  not read  not timed  n/a          52          not taken
 route-6_    final          +6.5       0.00      +7.9 (FF)  4,174 edges  0           26,599
 signoff-5_  partial        +15.3      0.00      +3.3 (FF)  n/a          52          not taken
+route-7_    stopped        -510.2     -668.26   not timed  5,836 edges  about 280   not taken
+route-8     global route   -642.0     not read  not timed  not read     n/a         not taken
+route-9     global route   -445.2     not read  not timed  4,435 edges  n/a         not taken
+route-10_   final          +12.5      0.00      +8.0 (FF)  3,921 edges  0           26,883
+signoff-6_  stopped        not timed  not read  not timed  n/a          not ended   not taken
+route-11_   final          +12.7      0.00      +8.0 (FF)  3,921 edges  0           26,896
+signoff-7_  ended early    not timed  not read  not timed  n/a          not ended   not taken
+route-12_   final          +7.0       0.00      +8.0 (FF)  3,921 edges  0           26,703
+route-13    global route   -68.2      -7.45     -61.2 FF   3,921 edges  n/a         not taken
+route-14    final          +5.9       0.00      +8.0 (FF)  3,921 edges  0           27,332
+route-15    final          +5.5       0.00      +7.9 (FF)  3,921 edges  0           27,382
+signoff-8_  partial        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -36,6 +48,14 @@ same two rules on the same windows. route-5 is rebuilt by the committed scripts;
 of the flow's router checker, as is route-6's. signoff-4 and signoff-5 are partial runs of every check but
 the four that read the constraint audit, on route-5 (stopped in timing) and route-6; their DRC count is
 M4.S.2 alone, on the same 146 windows.
+route-7 to route-9 are trials of the power-grid mesh, all recorded in route-7; route-7's DRC figure is
+the router's count when it was stopped. route-10 and route-11 carry the mesh; their DRC figure is the
+router checker's. signoff-6 ran the layout checks on route-10 and was stopped after the IR drop, and
+signoff-7, on route-11, was ended by a replacement of the machine before any timing check had a result.
+route-12 takes out the scan_en buffers that the clock-tree stage left without a load. route-13 to
+route-15 are trials of the clock tree on route-12's placement, all recorded in cts-2_ with the stage-only
+trials before them; route-13's hold figure is the global route's. signoff-8 is a partial run of every
+check but the four that read the constraint audit, on route-12; its DRC count is M4.S.2 alone, on the same 146 windows.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -51,3 +71,11 @@ M4.S.2 alone, on the same 146 windows.
 .. _signoff-4: signoff-4.rst
 .. _route-6: route-6.rst
 .. _signoff-5: signoff-5.rst
+.. _route-7: route-7.rst
+.. _route-10: route-10.rst
+.. _signoff-6: signoff-6.rst
+.. _route-11: route-11.rst
+.. _signoff-7: signoff-7.rst
+.. _route-12: route-12.rst
+.. _signoff-8: signoff-8.rst
+.. _cts-2: cts-2.rst
