@@ -33,6 +33,8 @@ route-13    global route   -68.2      -7.45     -61.2 FF   3,921 edges  n/a     
 route-14    final          +5.9       0.00      +8.0 (FF)  3,921 edges  0           27,332
 route-15    final          +5.5       0.00      +7.9 (FF)  3,921 edges  0           27,382
 signoff-8_  partial        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
+route-16    final          +6.7       0.00      +7.5 (FF)  3,921 edges  0           27,663
+route-17    final          +3.2       0.00      -49.5 FF   3,921 edges  0           not taken
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -56,6 +58,8 @@ route-12 takes out the scan_en buffers that the clock-tree stage left without a 
 route-15 are trials of the clock tree on route-12's placement, all recorded in cts-2_ with the stage-only
 trials before them; route-13's hold figure is the global route's. signoff-8 is a partial run of every
 check but the four that read the constraint audit, on route-12; its DRC count is M4.S.2 alone, on the same 146 windows.
+route-16 and route-17 are trials of a balance of the routed tree at its leaves, on route-15's tree and
+placement, recorded in cts-3_.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -79,3 +83,4 @@ check but the four that read the constraint audit, on route-12; its DRC count is
 .. _route-12: route-12.rst
 .. _signoff-8: signoff-8.rst
 .. _cts-2: cts-2.rst
+.. _cts-3: cts-3.rst
