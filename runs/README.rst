@@ -35,6 +35,7 @@ route-15    final          +5.5       0.00      +7.9 (FF)  3,921 edges  0       
 signoff-8_  partial        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
 route-16    final          +6.7       0.00      +7.5 (FF)  3,921 edges  0           27,663
 route-17    final          +3.2       0.00      -49.5 FF   3,921 edges  0           not taken
+signoff-9_  stopped        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -60,6 +61,9 @@ trials before them; route-13's hold figure is the global route's. signoff-8 is a
 check but the four that read the constraint audit, on route-12; its DRC count is M4.S.2 alone, on the same 146 windows.
 route-16 and route-17 are trials of a balance of the routed tree at its leaves, on route-15's tree and
 placement, recorded in cts-3_.
+signoff-9 is the whole run on route-12 rebuilt, stopped in the shift mode's constraint audit; its slacks
+are those of its timing reports, equal to signoff-8's, and its DRC count is M4.S.2 alone, on the same
+146 windows.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -82,5 +86,6 @@ placement, recorded in cts-3_.
 .. _signoff-7: signoff-7.rst
 .. _route-12: route-12.rst
 .. _signoff-8: signoff-8.rst
+.. _signoff-9: signoff-9.rst
 .. _cts-2: cts-2.rst
 .. _cts-3: cts-3.rst

@@ -32,6 +32,11 @@ estimate of the same database:
   3's image-chunk gates, sit below such nets.
 - Of the spread, the registers between the 5th and the 95th percentile lie within 39.0 ps (305.5 to
   344.5 ps), and the last percent reaches 405.7 ps.
+- Those nets are long, not only bent: of the tree's 4,026 routed nets on route-15's routed database,
+  888 span more than 40 um (half-perimeter of their pins), and ``clknet_2_0_0__036259_`` joins five
+  pins over 141.6 um and is routed with 240.1 um of wire. At 12 to 19 ohm/um on M5 to M7, a wire's
+  delay grows with the square of its length, so a net that is routed longer than estimated loses far
+  more time than length: the stage behind that net takes 2.6 times its estimated delay.
 
 The router's own command for evening out a routed tree (tools/README.rst) was tried on route-15's routed
 database before any other change: it changed nothing on ``clk_core`` and undid its one round on
@@ -81,7 +86,7 @@ some subtrees then came too early (266.8 ps), five clock pins passed 60 ps at TT
 with hold missed by 49.5 ps at FF, after the third round of the routed repair was taken back for 742
 router violations, so route-17 is not taken either.
 
-What this tells the next step: the skew target needs the long nets of the wide gated subtrees mended where
-the tree is built, by more copies of those gates or by buffers on those nets at the builder's wire
-estimate, and the leaf balance then needs finer steps than a whole buffer (sizes of the leaf driver). The
-delay cells also cost hold margin at FF.
+What this tells the next step: the skew target needs the tree's nets kept short where the tree is built,
+above all in the wide gated subtrees (by more copies of those gates, or a shorter span for each net of
+the tree), and the leaf balance then needs finer steps than a whole buffer, such as sizes of the leaf
+driver. The delay cells also cost hold margin at FF.
