@@ -123,7 +123,13 @@ set route_min_layer M2
 set route_max_layer M7
 # Cell pins crowd M2 to M4; above them the reserve for detailed routing can be smaller.
 set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
-set fill_masters [concat {*}[lmap vt $vt_tags {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+# Fill: decoupling cells from 22 sites down, then the plain fillers for the last one or two sites. The
+# decaps add capacitance between the rails, and with them the fill takes 191,000 cells in place of 864,000
+# (route-12), which makes the routed database a third smaller for every tool that reads it.
+set fill_masters [concat {*}[lmap vt $vt_tags {
+  list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
 
 # LIBRARIES AND DESIGN
 proc read_libraries {} {
