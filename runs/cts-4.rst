@@ -1,0 +1,66 @@
+cts-4: shorter tree nets, and a balance of the routed trunk
+==========================================================
+
+Routed, the tree of ``clk_core`` on route-18 is late in the east of the die and early in the west, and
+its registers between the 5th and the 95th percentile spread over 47.8 ps where the tree builder's
+estimate gave 10.5 ps (runs/route-18.rst). We tried two changes against that, each in a scratch copy of
+commit 2616c0e with eight threads, beside the whole sign-off run signoff-10. Neither is taken: the
+committed flow builds route-18, which signoff-10 judged.
+
+Route-19 changes only the tree builder's options (CTS_ARGS): buffers at most 40 um apart in place of 60,
+and sink clusters of at most 25 um (``-distance_between_buffers 40 -sink_clustering_max_diameter 25``),
+so that fewer nets of the tree run round the keep-out. Route-20 keeps route-18's tree and adds a step
+to the routed ECO, before its clock-leaf step (flow/clock_trunk_balance.tcl, which the flow does not
+call): the eight subtrees seven buffers below the port are compared by the mean arrival of their
+registers at SS on the router's extraction, and each subtree more than 9 ps ahead of the latest gets a
+copy of its driver cell in front of its net. Three passes, each routed and extracted again, added five
+cells:
+
+.. code-block:: text
+
+   clock trunk: clknet_6_0_0_clk_core mean 426.2 ps, 27.4 ps before the latest subtree
+   clock trunk: clknet_6_2_0_clk_core mean 429.1 ps, 24.4 ps before the latest subtree
+   clock trunk: clknet_6_4_0_clk_core mean 431.7 ps, 21.9 ps before the latest subtree
+   ...
+   clock trunk: clock_trunk_1_net64731 mean 448.2 ps, 8.9 ps before the latest subtree
+   clock trunk: clock_trunk_5_net64735 mean 457.1 ps, 0.0 ps before the latest subtree
+   eco: repaired, worst setup slack at slow 6.1 ps, total negative 0.0 ps
+   eco: repaired, worst hold slack at fast 7.8 ps, total negative 0.0 ps
+
+==========================================  =============  =============  =============
+figure                                      route-18       route-19       route-20
+==========================================  =============  =============  =============
+tree                                        60 um steps    40 um, 25 um   route-18's
+                                                           clusters
+trunk balance in the ECO                    none           none           5 cells
+gcell edges over capacity, global route     4,361          3,255          4,361
+setup at SS after the ECO (flow's own)      +22.7 ps       +7.9 ps        +6.1 ps
+hold at FF after the ECO                    +8.0 ps        +8.1 ps        +7.8 ps
+cells                                       171,260        174,559        171,528
+clk_core insertion at SS                    413.6-513.2    519.3-593.3    430.8-513.7
+clk_core skew at SS                         99.7 ps        74.1 ps        83.0 ps
+clk_mgmt insertion at SS                    360.4-367.1    313.9-320.8    360.4-367.1
+clk_mgmt skew at SS                         6.7 ps         7.0 ps         6.7 ps
+clock-pin slew at TT, worst                 58.3 ps        46.5 ps        58.3 ps
+port registers' offset from the mean, SS    41.5 ps        28.7 ps        30.6 ps
+==========================================  =============  =============  =============
+
+Clock figures are ``make clock_report_final`` on each final database.
+
+- Shorter nets follow their estimate more closely: route-19 loses 25 ps of skew against route-18. But
+  the tree needs more levels for them, and its insertion grows by 110 ps. ``clk_mgmt``, whose tree is
+  built with the same options, meets both of its targets on route-19 (313.9 to 320.8 ps).
+- The trunk balance evens out the eight subtrees' means to within 7 ps and takes 16.7 ps off the skew
+  at the cost of 17 ps on the earliest register and 11 ps on the mean. The latest register does not move,
+  because it lies behind a gated subtree under the slow north-east part of the trunk.
+- On route-20 the registers after 480 ps all sit behind clock gates whose own clock pins are reached
+  by leaf nets round the keep-out at 472 to 479 ps, such as ``clknet_leaf_98_clk_core`` and
+  ``clknet_leaf_97_clk_core`` at the snapshot buffers' gates. Delaying the rest of the tree to them
+  costs insertion, so the next step has to make that corner faster, by splitting its long nets or by
+  faster cells there.
+
+Not checked
+-----------
+
+- Neither trial went through sign-off, the shift simulation or the shift timing. Their slacks are the
+  flow's own.
