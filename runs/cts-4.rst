@@ -55,9 +55,13 @@ Clock figures are ``make clock_report_final`` on each final database.
   because it lies behind a gated subtree under the slow north-east part of the trunk.
 - On route-20 the registers after 480 ps all sit behind clock gates whose own clock pins are reached
   by leaf nets round the keep-out at 472 to 479 ps, such as ``clknet_leaf_98_clk_core`` and
-  ``clknet_leaf_97_clk_core`` at the snapshot buffers' gates. Delaying the rest of the tree to them
-  costs insertion, so the next step has to make that corner faster, by splitting its long nets or by
-  faster cells there.
+  ``clknet_leaf_97_clk_core`` at the snapshot buffers' gates. Their branch comes within 4 ps of its
+  estimate down to the ninth level and then loses 33 ps on two nets that cross the keep-out:
+  ``clknet_leaf_1_clk_core`` (a BUFx12f at (251, 105), just south of it, with six loads 95 um apart
+  and 153 um of wire) takes 24 ps more than estimated, and ``clknet_leaf_24_clk_core`` (a BUFx12f at
+  (256, 153), just north of it) 9 ps more. Delaying the rest of the tree to that branch costs
+  insertion, so the next step has to keep the tree's nets from crossing the keep-out, for example by a
+  driver on each side of it, before the tree is balanced.
 
 Not checked
 -----------
