@@ -55,7 +55,7 @@ Clock figures are ``make clock_report_final`` on each final database.
   because it lies behind a gated subtree under the slow north-east part of the trunk.
 - On route-20 the registers after 480 ps all sit behind clock gates whose own clock pins are reached
   by leaf nets round the keep-out at 472 to 479 ps, such as ``clknet_leaf_98_clk_core`` and
-  ``clknet_leaf_97_clk_core`` at the snapshot buffers' gates. Their branch comes within 4 ps of its
+  ``clknet_leaf_97_clk_core`` at the snapshot buffers' gates. Their branch comes within 6 ps of its
   estimate down to the ninth level and then loses 33 ps on two nets that cross the keep-out:
   ``clknet_leaf_1_clk_core`` (a BUFx12f at (251, 105), just south of it, with six loads 95 um apart
   and 153 um of wire) takes 24 ps more than estimated, and ``clknet_leaf_24_clk_core`` (a BUFx12f at
