@@ -3,8 +3,8 @@ cts-4: shorter tree nets, and a balance of the routed trunk
 
 Routed, the tree of ``clk_core`` on route-18 is late in the east of the die and early in the west, and
 its registers between the 5th and the 95th percentile spread over 47.8 ps where the tree builder's
-estimate gave 10.5 ps (runs/route-18.rst). We tried two changes against that, each in a scratch copy of
-commit 2616c0e with eight threads, beside the whole sign-off run signoff-10. Neither is taken: the
+estimate gave 10.5 ps (runs/route-18.rst). We tried three changes against that, each in a scratch copy of
+commit 2616c0e with eight threads, beside the whole sign-off run signoff-10. None is taken: the
 committed flow builds route-18, which signoff-10 judged.
 
 Route-19 changes only the tree builder's options (CTS_ARGS): buffers at most 40 um apart in place of 60,
@@ -63,8 +63,33 @@ Clock figures are ``make clock_report_final`` on each final database.
   insertion, so the next step has to keep the tree's nets from crossing the keep-out, for example by a
   driver on each side of it, before the tree is balanced.
 
+A split of the nets that cross the keep-out
+-------------------------------------------
+
+Route-21 tried that on route-18's placement with a script in the clock-tree stage, run right after the
+tree builder: every tree net driven by a buffer, whose loads lie both north and south (or east and west)
+of the keep-out within 4 um of its edges, gave the loads on the far side from its driver a copy of the
+driver, fed from the driver's own input net and placed among them. It split ten nets, among them
+``clknet_leaf_1_clk_core``. The script was not kept.
+
+.. code-block:: text
+
+   keep-out split: clknet_leaf_1_clk_core, 2 loads north of the keep-out to clock_split_1
+   keep-out split: 10 tree nets split
+   eco: repaired, worst setup slack at slow 17.0 ps, total negative 0.0 ps
+   eco: repaired, worst hold slack at fast 8.1 ps, total negative 0.0 ps
+   clock clk_core slow: 33081 registers, insertion 415.1 to 514.2 ps (mean 445.5), skew 99.1 ps FAIL
+   clock clk_core slow: port registers 3687, worst 48.6 ps from the mean at u_axi.r_beat_data[485]$_DFF_P_/CLK, 0 over 50.0 ps PASS
+
+The skew did not move. The copy north of the keep-out is fed from the net one level up, which now runs
+from its driver at (232, 71) to four loads 119 um apart over 178 um of wire. That net takes 37 ps more
+than before, and the whole subtree below it comes later. The branch to the snapshot buffers' gates gains
+14 ps and the rest of its subtree loses more. A split of this kind needs the tree balanced again after it,
+with the split in the builder's estimate, so it belongs inside the tree builder's own clustering rather
+than after it.
+
 Not checked
 -----------
 
-- Neither trial went through sign-off, the shift simulation or the shift timing. Their slacks are the
+- No trial went through sign-off, the shift simulation or the shift timing. Their slacks are the
   flow's own.
