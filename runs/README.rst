@@ -36,6 +36,10 @@ signoff-8_  partial        +22.5      0.00      +3.5 (FF)  n/a          44      
 route-16    final          +6.7       0.00      +7.5 (FF)  3,921 edges  0           27,663
 route-17    final          +3.2       0.00      -49.5 FF   3,921 edges  0           not taken
 signoff-9_  stopped        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
+route-18_   final          +22.7      0.00      +8.0 (FF)  3,921 edges  0           26,787
+route-19    final          +7.9       0.00      +8.1 (FF)  3,921 edges  0           27,271
+route-20    final          +6.1       0.00      +7.8 (FF)  3,921 edges  0           26,808
+route-21    final          +17.0      0.00      +8.1 (FF)  3,921 edges  0           26,816
 ==========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -64,6 +68,8 @@ placement, recorded in cts-3_.
 signoff-9 is the whole run on route-12 rebuilt, stopped in the shift mode's constraint audit; its slacks
 are those of its timing reports, equal to signoff-8's, and its DRC count is M4.S.2 alone, on the same
 146 windows.
+route-18 fills the rows with decoupling cells, which makes the routed database a third smaller.
+route-19 to route-21 are trials of the tree on route-18's placement, recorded in cts-4_.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -89,3 +95,5 @@ are those of its timing reports, equal to signoff-8's, and its DRC count is M4.S
 .. _signoff-9: signoff-9.rst
 .. _cts-2: cts-2.rst
 .. _cts-3: cts-3.rst
+.. _route-18: route-18.rst
+.. _cts-4: cts-4.rst
