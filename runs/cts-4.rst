@@ -1,5 +1,5 @@
 cts-4: shorter tree nets, and a balance of the routed trunk
-==========================================================
+===========================================================
 
 Routed, the tree of ``clk_core`` on route-18 is late in the east of the die and early in the west, and
 its registers between the 5th and the 95th percentile spread over 47.8 ps where the tree builder's
