@@ -108,6 +108,16 @@ $(CI_DIR)/%.result: FORCE
 ci-bench:
 	signoff run $(CONFIG) -j 4 --only $(BENCH_CHECKS)
 
+# MUTANT PROOFS
+# Proofs that the surviving mutants of the sign-off check change no output, with their assumptions.
+# PROOF_RTL may name a changed copy of rtl/.
+PROOF_RTL ?= rtl
+PROOF_DIR := build/mutant_proofs
+
+.PHONY: mutant_proofs
+mutant_proofs:
+	tclsh tests/formal/mutant_proofs.tcl $(PROOF_RTL) $(PROOF_DIR)
+
 # PROTOCOL MODELS
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }

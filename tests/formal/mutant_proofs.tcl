@@ -1,0 +1,91 @@
+set rtl [file normalize [lindex $argv 0]]
+set out [file normalize [lindex $argv 1]]
+set here [file dirname [file normalize [info script]]]
+set limit 600
+
+# STAGING
+file delete -force $out
+file mkdir $out/work
+foreach path [glob $here/*] {
+  if {[file tail $path] ne "mutant_proofs.tcl"} {
+    file copy $path $out/work
+  }
+}
+file link -symbolic $out/work/rtl $rtl
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc count {text pattern} {
+  return [regexp -all -- $pattern $text]
+}
+
+# RTL THE PROOFS MODEL
+# Each proof restates the mutated logic and lists the readers of the mutated signal. If the RTL moves
+# away from what they state, the proofs stop here rather than pass on a stale model.
+set guards {
+  stream_engine.sv    {assign kill = save_mode & capture_valid & ~w_accept & \(s1_valid \| s2_valid\);} 1
+  stream_engine.sv    {\mkill\M}                                                6
+}
+
+set failures {}
+foreach {file pattern expected} $guards {
+  set found [count [read_text $rtl/$file] $pattern]
+  if {$found != $expected} {
+    lappend failures "rtl/$file: '$pattern' found $found times, the proofs expect $expected"
+  }
+}
+
+# PROOFS
+set proofs {
+  unit_reset_entry      sby  "every unit resets once the pin has been low for five edges"
+  engine_kill           sby  "survivor 108, engine 3's kill with both stages taken as full"
+}
+
+set rows {}
+foreach {name kind what} $proofs {
+  set start [clock milliseconds]
+  cd $out/work
+  if {$kind eq "sby"} {
+    set command [list timeout $limit sby -f -d $out/$name $name.sby]
+  } else {
+    set command [list timeout $limit yosys -q -l $out/$name.log -s $name.ys]
+  }
+  set status PASS
+  if {[catch {exec {*}$command >& $out/$name.out} message]} {
+    set status FAIL
+    if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
+      set status TIMEOUT
+    }
+  }
+  if {$status eq "PASS"} {
+    if {$kind eq "sby" && ![regexp {DONE \(PASS} [read_text $out/$name.out]]} {
+      set status FAIL
+    }
+    if {$kind eq "ys" && ![regexp {Equivalence successfully proven} [read_text $out/$name.log]]} {
+      set status FAIL
+    }
+  }
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  lappend rows [format "%-8s %7.1f s  %-22s %s" $status $seconds $name $what]
+  if {$status ne "PASS"} {
+    lappend failures "$name: $status, see $out/$name.out"
+  }
+}
+
+# SUMMARY
+foreach row $rows {
+  puts $row
+}
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  puts "mutant proofs: FAIL"
+  exit 1
+}
+puts "mutant proofs: PASS"
