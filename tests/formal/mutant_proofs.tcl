@@ -28,6 +28,8 @@ proc count {text pattern} {
 # Each proof restates the mutated logic and lists the readers of the mutated signal. If the RTL moves
 # away from what they state, the proofs stop here rather than pass on a stale model.
 set guards {
+  byte_aligner.sv     {assign advance = ~pack & position_sum\[5\];}             1
+  stream_engine.sv    {\.pack\s+\(save_mode\)}                                  1
   stream_engine.sv    {assign kill = save_mode & capture_valid & ~w_accept & \(s1_valid \| s2_valid\);} 1
   stream_engine.sv    {\mkill\M}                                                6
 }
@@ -40,9 +42,17 @@ foreach {file pattern expected} $guards {
   }
 }
 
+# MUTANT ALIGNER
+set aligner [read_text $rtl/byte_aligner.sv]
+set mutant [string map {{assign advance = ~pack & position_sum[5];} {assign advance = ~1'b0 & position_sum[5];}} $aligner]
+set channel [open $out/work/byte_aligner_mutant.sv w]
+puts -nonewline $channel $mutant
+close $channel
+
 # PROOFS
 set proofs {
   unit_reset_entry      sby  "every unit resets once the pin has been low for five edges"
+  aligner_advance       ys   "survivor 8, engine 3's advance with pack stuck"
   engine_kill           sby  "survivor 108, engine 3's kill with both stages taken as full"
 }
 
