@@ -30,6 +30,9 @@ proc count {text pattern} {
 set guards {
   byte_aligner.sv     {assign advance = ~pack & position_sum\[5\];}             1
   stream_engine.sv    {\.pack\s+\(save_mode\)}                                  1
+  stream_scheduler.sv {swap_restore_crc <= }                                    2
+  drain_sequencer.sv  {\mswap_restore_crc\M}                                    3
+  tongs_cse.sv        {\mswap_restore_crc\M}                                    5
   stream_engine.sv    {assign kill = save_mode & capture_valid & ~w_accept & \(s1_valid \| s2_valid\);} 1
   stream_engine.sv    {\mkill\M}                                                6
 }
@@ -53,6 +56,8 @@ close $channel
 set proofs {
   unit_reset_entry      sby  "every unit resets once the pin has been low for five edges"
   aligner_advance       ys   "survivor 8, engine 3's advance with pack stuck"
+  scheduler_restore_crc sby  "survivor 102, the restore CRC with its store select inverted"
+  sequencer_crc_read    ys   "survivor 102, the sequencer reads the restore CRC only with swap_done"
   engine_kill           sby  "survivor 108, engine 3's kill with both stages taken as full"
 }
 
