@@ -193,6 +193,12 @@ module tongs_cse_tb;
   assign rst_core_n = rst_core_level;
   assign rst_mgmt_n = rst_mgmt_level;
 
+  // FUNCTIONAL MODE
+  // The mutant proofs take scan_en as low, so every run must keep it there.
+  always @(posedge clk_core)
+    if (scan_en !== 1'b0)
+      fail("mode", "scan_en rose in a functional run");
+
   // SIGNALS FOR THE RUNS
   always @(posedge clk_mgmt) begin
     while (received_packets.size() > 0)
