@@ -28,6 +28,9 @@ proc count {text pattern} {
 # Each proof restates the mutated logic and lists the readers of the mutated signal. If the RTL moves
 # away from what they state, the proofs stop here rather than pass on a stale model.
 set guards {
+  cfg_decoder.sv      {if \(!rst_n \|\| flush\) begin\s+flit_count <= 2'd0;}  1
+  cfg_decoder.sv      {\mflit_count\M}                                          10
+  cfg_decoder.sv      {assign cmd_pop = rst_n & }                               1
   byte_aligner.sv     {assign advance = ~pack & position_sum\[5\];}             1
   stream_engine.sv    {\.pack\s+\(save_mode\)}                                  1
   stream_scheduler.sv {swap_restore_crc <= }                                    2
@@ -55,6 +58,8 @@ close $channel
 # PROOFS
 set proofs {
   unit_reset_entry      sby  "every unit resets once the pin has been low for five edges"
+  reset_partner_order   sby  "the management side's cause and flushed flags reach the core in order"
+  decoder_flit_count    sby  "survivor 3, the decoder's flit count without its reset"
   aligner_advance       ys   "survivor 8, engine 3's advance with pack stuck"
   scheduler_restore_crc sby  "survivor 102, the restore CRC with its store select inverted"
   sequencer_crc_read    ys   "survivor 102, the sequencer reads the restore CRC only with swap_done"
