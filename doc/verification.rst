@@ -38,12 +38,43 @@ Five points are not reached by any run:
 - two arms of the snapshot unit that wait for a full snapshot port, which is always empty when the semaphores move,
 - the snapshot unit's wait for the context table's grant on a descriptor write, since the bench's context table is never busy then.
 
-Four mutants survive, and we believe none of them can change an output.
+Four mutants survive the draw. The sign-off check still counts them, since it reads no proof, and we answer each of them with a formal proof instead of a test, because each one changes the block's state only where no output can see it. ``make mutant_proofs`` runs the proofs in ``tests/formal`` with SymbiYosys and Yosys and fails unless every one of them passes. A proof that runs past 10 minutes fails. Each proof restates the mutant and lists the readers of the mutated signal, so the script first checks that the RTL still holds the mutated line and the same number of uses of that signal, and fails otherwise.
 
-- The decoder's flit count reset stuck off. The decoder cannot pop while in reset, and its reset lasts until the FIFO flush has cleared the count.
-- Engine 3's aligner ``advance`` with ``pack`` stuck. ``advance`` is used only while restoring, when ``pack`` is already 0.
-- The scheduler's restore CRC register taking intermediate fold values. It holds the final value by the time the completion reads it.
-- Engine 3's W kill with both pipeline stages taken as full. With both stages empty the restart address is the one the engine already holds.
+==========  ============================================================  ==========================================================  ===========
+survivor    mutant                                                        answered by                                                 time
+==========  ============================================================  ==========================================================  ===========
+3           the decoder's flit count reset stuck off                      ``decoder_flit_count.sby``, ``reset_partner_order.sby``     46 s, 5 s
+8           engine 3's aligner ``advance`` with ``pack`` stuck            ``aligner_advance.ys``                                      83 s
+102         the scheduler's restore CRC with its store select inverted    ``scheduler_restore_crc.sby``, ``sequencer_crc_read.ys``    10 s, 0.5 s
+108         engine 3's W kill with both pipeline stages taken as full     ``engine_kill.sby``                                         21 s
+==========  ============================================================  ==========================================================  ===========
+
+The whole target, with ``unit_reset_entry.sby`` below, takes 2 min 47 s. The aligner's equivalence alone takes more than a minute, so the proofs are not part of CI.
+
+- Survivor 8. We compare the stream engine with and without the mutant aligner, with registers matched by name, and every register and output of the engine matches in every state. This needs no assumption, so engine 3 behaves the same from any start. Both copies read the clock gates without their latch, which compares the gate enables.
+- Survivor 102. A copy of the mutant register is bound into the scheduler and equals the built register in every cycle in which ``swap_done`` is high. A second check shows that the drain sequencer, the register's only reader, has the same outputs and next state when the value is replaced by any other outside ``swap_done``. We took the mutant's form from the sign-off command's mutated netlist. There the register takes the store arm's value in every fold state up to ``F_NEXT`` and holds in ``F_STORE``.
+- Survivor 108. With kill forced whenever the capture register holds a word that W has not taken, every reader of kill sees the same value except the issue word's restart, and the restart address then equals the issue word that the engine already holds.
+
+The proofs of 102 and 108 assume that ``scan_en`` is low and are judged from the first cycle in which the unit's reset is low. Every bench run now fails if ``scan_en`` rises. ``unit_reset_entry.sby`` proves that a pin held low for five edges resets every unit, which the power-on reset of the interface note (section Resets) covers with room to spare, and the outputs are unknown before that anyway.
+
+- Survivor 3. The proof cuts the design to the core reset tree and the decoder, with the decoder's phase left free, and shows that the mutant's flit count equals the built one in every cycle in which the decoder pops, from the 20th edge after power-on. It assumes that the pin is low for the first 20 edges, that the management domain's cause is seen by the 16th edge, and that from then on the management side's flushed flag is still high in the cycle its cause falls and in the next. ``reset_partner_order.sby`` proves the last two for both reset trees, with two or three ``clk_core`` edges in each ``clk_mgmt`` cycle, both pins low from power-on, and every later pin pulse at least 8 ``clk_mgmt`` cycles long, as the interface note asks.
+
+Survivor 3 is therefore settled only for resets within the interface note's limits. The bench itself also uses shorter pulses, core resets of 12 and 16 cycles and management resets of 5 and 6, and for those the order does not hold. A management pulse whose synchronised edge arrives in the cycle after the previous flush ended is acknowledged at once, because the reset tree's ``settled`` flag still holds from that flush, and the cause then falls without a flush of the management halves. We have not shown whether the mutant can then reach an output. A proof over both reset trees, the link, the command FIFO and the decoder with pulses of any length did not finish in 30 minutes.
+
+The same stale ``settled`` flag is a weakness of its own. It acknowledges a short pulse without a flush of its own domain, although the interface note (section Port closing) says that a shorter pulse is stretched until the clock-crossing FIFOs have been flushed on both sides. We leave the RTL as it is and report it to its owners.
+
+We checked that the target fails on bad input with three changed copies of ``rtl/``, passed as ``PROOF_RTL``:
+
+===========================================================  ========================================================
+change                                                       result
+===========================================================  ========================================================
+the engine takes ``advance`` in save mode too                ``aligner_advance`` fails, 20 matches unproven
+the sequencer takes its swap result without ``swap_done``    ``sequencer_crc_read`` fails, 32 matches unproven
+the issue word steps by two                                  ``engine_kill`` fails with a trace of 13 steps
+``swap_done`` without a finished fold                        ``scheduler_restore_crc`` fails with a trace of 87 steps
+the kill line written with its operands swapped              the RTL check fails
+the reset tree acknowledges without a flush                  ``decoder_flit_count`` fails with a trace of 73 steps
+===========================================================  ========================================================
 
 Shift-mode timing with the clock ports apart
 --------------------------------------------
