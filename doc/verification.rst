@@ -38,7 +38,7 @@ Five points are not reached by any run:
 - two arms of the snapshot unit that wait for a full snapshot port, which is always empty when the semaphores move,
 - the snapshot unit's wait for the context table's grant on a descriptor write, since the bench's context table is never busy then.
 
-Four mutants survive the draw. The sign-off check still counts them, since it reads no proof, and we answer each of them with a formal proof instead of a test, because each one changes the block's state only where no output can see it. ``make mutant_proofs`` runs the proofs in ``tests/formal`` with SymbiYosys and Yosys and fails unless every one of them passes. A proof that runs past 10 minutes fails. Each proof restates the mutant and lists the readers of the mutated signal, so the script first checks that the RTL still holds the mutated line and the same number of uses of that signal, and fails otherwise.
+Four mutants survive the draw, and the same four survive a run of the mutation check after the bench's ``scan_en`` check went in (28 of 30 and 18 of 20 caught). The sign-off check still counts them, since it reads no proof, and we answer them with formal proofs rather than tests, because each one changes only state that nothing reads at that time. ``make mutant_proofs`` runs the proofs in ``tests/formal`` with SymbiYosys and Yosys and fails unless every one of them passes. A proof that runs past 10 minutes fails. Each proof restates the mutant and lists the readers of the mutated signal, so the script first checks that the RTL still holds the mutated line and the same number of uses of that signal, and fails otherwise.
 
 ==========  ============================================================  ==========================================================  ===========
 survivor    mutant                                                        answered by                                                 time
