@@ -59,9 +59,9 @@ The proofs of 102 and 108 assume that ``scan_en`` is low and are judged from the
 
 - Survivor 3. The proof cuts the design to the core reset tree and the decoder, with the decoder's phase left free, and shows that the mutant's flit count equals the built one in every cycle in which the decoder pops, from the 20th edge after power-on. It assumes that the pin is low for the first 20 edges, that the management domain's cause is seen by the 16th edge, and that from then on the management side's flushed flag is still high in the cycle its cause falls and in the next. ``reset_partner_order.sby`` proves the last two for both reset trees, with two or three ``clk_core`` edges in each ``clk_mgmt`` cycle, both pins low from power-on, and every later pin pulse at least 8 ``clk_mgmt`` cycles long, as the interface note asks.
 
-Survivor 3 is therefore settled only for resets within the interface note's limits. The bench itself also uses shorter pulses, core resets of 12 and 16 cycles and management resets of 5 and 6, and for those the order does not hold. A management pulse whose synchronised edge arrives in the cycle after the previous flush ended is acknowledged at once, because the reset tree's ``settled`` flag still holds from that flush, and the cause then falls without a flush of the management halves. We have not shown whether the mutant can then reach an output. A proof over both reset trees, the link, the command FIFO and the decoder with pulses of any length did not finish in 30 minutes.
+Survivor 3 is therefore settled only for resets within the interface note's limits. The bench itself also uses shorter pulses, core resets of 12 and 16 cycles and management resets of 5 and 6, and for those the order does not hold. A management pulse whose synchronised edge arrives in the cycle after the previous flush ended is acknowledged at once, because the reset tree's ``settled`` flag still holds from that flush, and its cause can then fall while its flushed flag is low. We have not shown whether the mutant can then reach an output. A proof over both reset trees, the link, the command FIFO and the decoder with pulses of any length did not finish in 30 minutes.
 
-The same stale ``settled`` flag is a weakness of its own. It acknowledges a short pulse without a flush of its own domain, although the interface note (section Port closing) says that a shorter pulse is stretched until the clock-crossing FIFOs have been flushed on both sides. We leave the RTL as it is and report it to its owners.
+The same stale ``settled`` flag is a weakness of its own. It acknowledges a short pulse without waiting for a flush of its own, although the interface note (section Port closing) says that a shorter pulse is stretched until the clock-crossing FIFOs have been flushed on both sides. In the trace we found, the flush still came, started by the other domain's reset. We leave the RTL as it is and report it to its owners.
 
 We checked that the target fails on bad input with three changed copies of ``rtl/``, passed as ``PROOF_RTL``:
 
