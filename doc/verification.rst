@@ -61,9 +61,9 @@ The proofs of 102 and 108 assume that ``scan_en`` is low and are judged from the
 
 Survivor 3 is therefore settled only for resets within the interface note's limits. The bench itself also uses shorter pulses, core resets of 12 and 16 cycles and management resets of 5 and 6, and for those the order does not hold. A management pulse whose synchronised edge arrives in the cycle after the previous flush ended is acknowledged at once, because the reset tree's ``settled`` flag still holds from that flush, and its cause can then fall while its flushed flag is low. We have not shown whether the mutant can then reach an output. A proof over both reset trees, the link, the command FIFO and the decoder with pulses of any length did not finish in 30 minutes.
 
-The same stale ``settled`` flag is a weakness of its own. It acknowledges a short pulse without waiting for a flush of its own, although the interface note (section Port closing) says that a shorter pulse is stretched until the clock-crossing FIFOs have been flushed on both sides. In the trace we found, the flush still came, started by the other domain's reset. We leave the RTL as it is and report it to its owners.
+The same stale ``settled`` flag is a weakness of its own. It acknowledges a short pulse without waiting for a flush of its own, although the interface note (section Port closing) says that a shorter pulse is stretched until the clock-crossing FIFOs have been flushed on both sides. In the trace we found, the flush still came, started by the other domain's reset. The RTL is frozen and stays as it is; the weakness is listed in doc/design_review.rst, and a fix would be an RTL change with this finding as its reason.
 
-We checked that the target fails on bad input with three changed copies of ``rtl/``, passed as ``PROOF_RTL``:
+We checked that the target fails on bad input with changed copies of ``rtl/``, passed as ``PROOF_RTL``, one change at a time:
 
 ===========================================================  ========================================================
 change                                                       result
