@@ -127,7 +127,7 @@ Known weaknesses
 - The link confirms a held completion status when its last flit leaves the output register, not when the partner returns that flit's credit. The link model (doc/models.rst, counterexample ``link_mgmt_reset_last_status_flit``) shows that a management reset in the cycle that flit is on the wires loses it, because the partner is reset with the block. The window is one clk_mgmt cycle and the fix, confirming on the returned credit, is not made yet.
 - A save engine runs ahead of a layout in which a restore segment starts at words that another save engine has still to read (case C1). The rule keeps the data right but the swap then takes up to about 1,600 cycles (bench run ordering), so the 1,100-cycle figure holds for the workload's layout and not for every layout.
 - With a random extra snapshot read latency per read, an overlapped swap takes about 1,400 cycles, because responses of different tags wait behind one another in the shared response buffer. No specification figure covers it.
-- The reset tree's ``settled`` flag stays high for one cycle after a flush ends. A management reset pulse shorter than the interface note's minimum (section Port closing) whose synchronised edge lands in that cycle is acknowledged without a flush of its own (doc/verification.rst, section on mutants). In the one trace found, the other domain's reset started the flush anyway. Pulses of at least 8 ``clk_mgmt`` cycles are proved to keep the order. The fix is not made, since the RTL is frozen.
+- The reset tree's ``settled`` flag stays high for one cycle after a flush ends. A management reset pulse shorter than the interface note's minimum (section Port closing) whose synchronised edge lands in that cycle is acknowledged without a flush of its own (doc/verification.rst, section on mutants). In the one trace found, the other domain's reset started the flush anyway. For pulses of at least 8 ``clk_mgmt`` cycles the order of reset and flush is proved. The fix is not made, since the RTL is frozen.
 - The routed setup slack swings widely with small changes ahead of the clock tree: two trials that differed only in which ``scan_en`` loads were regrouped read +6.2 and -104.7 ps on the flow's extraction (run route-5). The ECO's plain setup repair closed the larger miss, but any change to the scripts before routing can move the layout's worst paths (the CRC terms and the aligner selects) by that much.
 - The scan_en regrouping after the clock tree once closed loops of buffers in the enable tree (trial a of route-5). The floorplan check on the final DEF found them; it runs in ``make signoff``, not in CI, which stops at placement.
 - The power grid meets the static IR limit with about a third in hand (1.66% on VDD and 1.41% on VSS against 2.4%, run signoff-6 on route-10), but only with M8 coming down to M5 on every other strap. The stacks' pads close M6 tracks, and the global routing of the same grid with stacks on every strap over the logic read -445 ps (run route-9), so the grid and the routing of the engine pin edges are held in a narrow balance.
