@@ -1,6 +1,6 @@
 include = ["signoff/tongs_cse.limits.toml", "signoff/tongs_cse.sources.toml"]
 design = "design.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/tongs_cse/synth/tongs_cse.v"
