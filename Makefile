@@ -47,7 +47,7 @@ bench:
 	signoff run $(CONFIG) -j 4 --only $(BENCH_CHECKS)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG) -j 4
+	signoff run $(CONFIG) -j 6
 	$(MAKE) --no-print-directory layout_check layout_check_final
 	openroad -exit -no_splash scripts/vt_share.tcl
 	$(MAKE) --no-print-directory shift_sim SHIFT_DEF=$(FINAL_DEF)

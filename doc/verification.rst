@@ -86,15 +86,18 @@ checks that the offset shows on both sides of the lockup latch's paths, that ``s
 that no chain endpoint is unconstrained, and it fails on any negative slack. On the layout of route-6 it passed
 in every case. On route-11 every case met setup and hold (hold +2.4 ps at FF), but the script failed: ``scan_en``
 also reached the outputs of 104 buffers named ``clkgate_enable*`` that the clock-tree stage had left on scan_en
-leaf nets with no load. The stage takes them out since route-12, and on route-12 the script passes in every case:
+leaf nets with no load. The stage takes them out since route-12, and on route-12 and route-18 the script
+passes in every case:
 
-=================  ==============  ==============  ======================================================================
-case               hold at FF      hold, route-6   worst path on route-12
-=================  ==============  ==============  ======================================================================
-ports aligned      +1.2 ps         +2.3 ps         ``scan_in[7]`` to an SI pin of the snapshot port's write skid buffer
-clk_mgmt +300 ps   +1.2 ps         +2.3 ps         the same path
-clk_core +300 ps   +1.2 ps         +2.3 ps         the same path
-=================  ==============  ==============  ======================================================================
+=================  ==============  ==============  ==============  ======================================================================
+case               hold, route-18  hold, route-12  hold, route-6   worst path on route-12 and route-18
+=================  ==============  ==============  ==============  ======================================================================
+ports aligned      +0.8 ps         +1.2 ps         +2.3 ps         ``scan_in[7]`` to an SI pin of the snapshot port's write skid buffer
+clk_mgmt +300 ps   +0.8 ps         +1.2 ps         +2.3 ps         the same path
+clk_core +300 ps   +0.8 ps         +1.2 ps         +2.3 ps         the same path
+=================  ==============  ==============  ==============  ======================================================================
+
+Hold is at FF in every case.
 
 Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
 port late. Until the shift SDC timed ``scan_in[0]`` from the clock at chain 0's first flop, which is on the
@@ -130,6 +133,6 @@ What was not run
 ----------------
 
 - The bench checks that the semaphore write-back has been offered at the snapshot port before a release. The stricter rule, that the units have taken it, holds in the design but is not yet checked by the bench.
-- The gate-level runs of the bench on the synthesized and final netlists ran in the partial sign-off run signoff-8 and again in the stopped whole run signoff-9, on the netlists of route-12, and all 22 passed both times.
-- Sign-off's clocks check has no result on any routed layout, because it reads the constraint audit, which does not end within a session (the whole run signoff-9 was stopped in the shift mode's audit). ``make clock_report_final`` (``scripts/clock_report.tcl``) stands in: it holds clock-pin slew at TT to 60 ps and the registers on port paths to 5% of the period or 30 ps from their clock's mean arrival at SS, TT and FF, as sign-off does, on the flow's extraction rather than sign-off's. It found 18 clock pins over the slew limit on route-5, none on route-6, 31 on route-10 and none on route-11 or route-12, and its port part fails on route-5 with the bar lowered to 20 ps. Whether sign-off would read the same figures is not known.
+- The gate-level runs of the bench on the synthesized and final netlists ran in the partial sign-off run signoff-8 and in the whole runs signoff-9 (route-12) and signoff-10 (route-18), and all 22 passed each time.
+- Sign-off's clocks check has no result on any routed layout, because it reads the constraint audit, whose functional mode ran past the time-out of ``patience = 2`` in the whole runs signoff-9 and signoff-10. ``make clock_report_final`` (``scripts/clock_report.tcl``) stands in: it holds clock-pin slew at TT to 60 ps and the registers on port paths to 5% of the period or 30 ps from their clock's mean arrival at SS, TT and FF, as sign-off does, on the flow's extraction rather than sign-off's. It found 18 clock pins over the slew limit on route-5, none on route-6, 31 on route-10 and none on route-11, route-12 or route-18, and its port part fails on route-5 with the bar lowered to 20 ps. Whether sign-off would read the same figures is not known.
 - Random snapshot latency per read is not measured against a cycle limit, since the specification gives none.

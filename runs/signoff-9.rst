@@ -71,3 +71,10 @@ ir passed at 4 hours 17 minutes. The audits start only when the timing sessions 
 minutes in, and with the two modes' audits one after the other, at 2 hours or more each, a whole run takes
 at least six hours and a quarter on this machine, so it does not end within the six hours in which a session
 has to land, even when started at the session's first minute. Row whole_run stays, with these figures.
+
+Correction
+----------
+
+The functional mode's audit did not end at 17:49. It was stopped there by the command's time-out of 120
+minutes, which ``patience = 2`` gave it, and the four checks that read the audit would have had no result
+even if the run had gone on (runs/signoff-10.rst).
