@@ -4,43 +4,44 @@ Runs
 One row for each run that decided something. Slacks are setup at the slow corner unless a note says
 otherwise. Area is standard cells, without the 12 SRAMs (15,579 um2 by their Liberty).
 
-==========  =============  =========  ========  =========  ===========  ==========  ==========
-run         stage reached  WNS (ps)   TNS (ns)  hold (ps)  overflow     DRC         area (um2)
-==========  =============  =========  ========  =========  ===========  ==========  ==========
-synth-1_    synthesis      -82.6      -8.27     not timed  n/a          n/a         18,368
-place-1_    global route   +17.4      0.00      -10.0      6,858 edges  n/a         22,234
-cts-1_      clock tree     +27.3      0.00      +2.6 (FF)  n/a          n/a         not taken
-route-1_    global route   -92.1      -4.78     +3.3 (FF)  335 edges    n/a         not taken
-route-2_    final          -18.1      -0.13     +2.8 (FF)  374 edges    0           26,969
-route-3_    final          -228.3     -25.86    -0.2 (FF)  0 edges      56          not taken
-signoff-1_  stopped        -717 (FF)  not read  +3.0 (FF)  n/a          unfinished  not taken
-route-4_    final          +19.9      0.00      +3.0 (FF)  3,802 edges  0           26,520
-signoff-2_  ended early    +30.1      0.00      -2.4 (SS)  n/a          135         not taken
-signoff-3_  stopped        +30.1      0.00      -2.4 (SS)  n/a          135         not taken
-route-5_    final          +6.0       0.00      +8.0 (FF)  4,174 edges  0           26,577
-signoff-4_  stopped        not timed  not read  not timed  n/a          52          not taken
-route-6_    final          +6.5       0.00      +7.9 (FF)  4,174 edges  0           26,599
-signoff-5_  partial        +15.3      0.00      +3.3 (FF)  n/a          52          not taken
-route-7_    stopped        -510.2     -668.26   not timed  5,836 edges  about 280   not taken
-route-8     global route   -642.0     not read  not timed  not read     n/a         not taken
-route-9     global route   -445.2     not read  not timed  4,435 edges  n/a         not taken
-route-10_   final          +12.5      0.00      +8.0 (FF)  3,921 edges  0           26,883
-signoff-6_  stopped        not timed  not read  not timed  n/a          not ended   not taken
-route-11_   final          +12.7      0.00      +8.0 (FF)  3,921 edges  0           26,896
-signoff-7_  ended early    not timed  not read  not timed  n/a          not ended   not taken
-route-12_   final          +7.0       0.00      +8.0 (FF)  3,921 edges  0           26,703
-route-13    global route   -68.2      -7.45     -61.2 FF   3,921 edges  n/a         not taken
-route-14    final          +5.9       0.00      +8.0 (FF)  3,921 edges  0           27,332
-route-15    final          +5.5       0.00      +7.9 (FF)  3,921 edges  0           27,382
-signoff-8_  partial        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
-route-16    final          +6.7       0.00      +7.5 (FF)  3,921 edges  0           27,663
-route-17    final          +3.2       0.00      -49.5 FF   3,921 edges  0           not taken
-signoff-9_  stopped        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
-route-18_   final          +22.7      0.00      +8.0 (FF)  3,921 edges  0           26,787
-route-19    final          +7.9       0.00      +8.1 (FF)  3,921 edges  0           27,271
-route-20    final          +6.1       0.00      +7.8 (FF)  3,921 edges  0           26,808
-route-21    final          +17.0      0.00      +8.1 (FF)  3,921 edges  0           26,816
-==========  =============  =========  ========  =========  ===========  ==========  ==========
+===========  =============  =========  ========  =========  ===========  ==========  ==========
+run          stage reached  WNS (ps)   TNS (ns)  hold (ps)  overflow     DRC         area (um2)
+===========  =============  =========  ========  =========  ===========  ==========  ==========
+synth-1_     synthesis      -82.6      -8.27     not timed  n/a          n/a         18,368
+place-1_     global route   +17.4      0.00      -10.0      6,858 edges  n/a         22,234
+cts-1_       clock tree     +27.3      0.00      +2.6 (FF)  n/a          n/a         not taken
+route-1_     global route   -92.1      -4.78     +3.3 (FF)  335 edges    n/a         not taken
+route-2_     final          -18.1      -0.13     +2.8 (FF)  374 edges    0           26,969
+route-3_     final          -228.3     -25.86    -0.2 (FF)  0 edges      56          not taken
+signoff-1_   stopped        -717 (FF)  not read  +3.0 (FF)  n/a          unfinished  not taken
+route-4_     final          +19.9      0.00      +3.0 (FF)  3,802 edges  0           26,520
+signoff-2_   ended early    +30.1      0.00      -2.4 (SS)  n/a          135         not taken
+signoff-3_   stopped        +30.1      0.00      -2.4 (SS)  n/a          135         not taken
+route-5_     final          +6.0       0.00      +8.0 (FF)  4,174 edges  0           26,577
+signoff-4_   stopped        not timed  not read  not timed  n/a          52          not taken
+route-6_     final          +6.5       0.00      +7.9 (FF)  4,174 edges  0           26,599
+signoff-5_   partial        +15.3      0.00      +3.3 (FF)  n/a          52          not taken
+route-7_     stopped        -510.2     -668.26   not timed  5,836 edges  about 280   not taken
+route-8      global route   -642.0     not read  not timed  not read     n/a         not taken
+route-9      global route   -445.2     not read  not timed  4,435 edges  n/a         not taken
+route-10_    final          +12.5      0.00      +8.0 (FF)  3,921 edges  0           26,883
+signoff-6_   stopped        not timed  not read  not timed  n/a          not ended   not taken
+route-11_    final          +12.7      0.00      +8.0 (FF)  3,921 edges  0           26,896
+signoff-7_   ended early    not timed  not read  not timed  n/a          not ended   not taken
+route-12_    final          +7.0       0.00      +8.0 (FF)  3,921 edges  0           26,703
+route-13     global route   -68.2      -7.45     -61.2 FF   3,921 edges  n/a         not taken
+route-14     final          +5.9       0.00      +8.0 (FF)  3,921 edges  0           27,332
+route-15     final          +5.5       0.00      +7.9 (FF)  3,921 edges  0           27,382
+signoff-8_   partial        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
+route-16     final          +6.7       0.00      +7.5 (FF)  3,921 edges  0           27,663
+route-17     final          +3.2       0.00      -49.5 FF   3,921 edges  0           not taken
+signoff-9_   stopped        +22.5      0.00      +3.5 (FF)  n/a          44          not taken
+route-18_    final          +22.7      0.00      +8.0 (FF)  3,921 edges  0           26,787
+route-19     final          +7.9       0.00      +8.1 (FF)  3,921 edges  0           27,271
+route-20     final          +6.1       0.00      +7.8 (FF)  3,921 edges  0           26,808
+route-21     final          +17.0      0.00      +8.1 (FF)  3,921 edges  0           26,816
+signoff-10_  ended          +37.8      0.00      +4.2 (FF)  n/a          44          not taken
+===========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
 Overflow counts the gcell edges whose global-route demand exceeds the capacity left by the flow's layer
@@ -70,6 +71,8 @@ are those of its timing reports, equal to signoff-8's, and its DRC count is M4.S
 146 windows.
 route-18 fills the rows with decoupling cells, which makes the routed database a third smaller.
 route-19 to route-21 are trials of the tree on route-18's placement, recorded in cts-4_.
+signoff-10 is the first whole run that ended, on route-18; its slacks are sign-off's, and its DRC count is
+M4.S.2 alone, on the same 146 windows. It wrote runs/signoff.csv.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -97,3 +100,4 @@ route-19 to route-21 are trials of the tree on route-18's placement, recorded in
 .. _cts-3: cts-3.rst
 .. _route-18: route-18.rst
 .. _cts-4: cts-4.rst
+.. _signoff-10: signoff-10.rst
