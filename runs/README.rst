@@ -41,6 +41,7 @@ route-19     final          +7.9       0.00      +8.1 (FF)  3,921 edges  0      
 route-20     final          +6.1       0.00      +7.8 (FF)  3,921 edges  0           26,808
 route-21     final          +17.0      0.00      +8.1 (FF)  3,921 edges  0           26,816
 signoff-10_  ended          +37.8      0.00      +4.2 (FF)  n/a          44          not taken
+signoff-11_  partial        not timed  not read  not timed  n/a          n/a         not taken
 ===========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -73,6 +74,7 @@ route-18 fills the rows with decoupling cells, which makes the routed database a
 route-19 to route-21 are trials of the tree on route-18's placement, recorded in cts-4_.
 signoff-10 is the first whole run that ended, on route-18; its slacks are sign-off's, and its DRC count is
 M4.S.2 alone, on the same 146 windows. It wrote runs/signoff.csv.
+signoff-11 ran the four checks that read the constraint audit on route-18, at patience 4; all passed.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -101,3 +103,4 @@ M4.S.2 alone, on the same 146 windows. It wrote runs/signoff.csv.
 .. _route-18: route-18.rst
 .. _cts-4: cts-4.rst
 .. _signoff-10: signoff-10.rst
+.. _signoff-11: signoff-11.rst

@@ -99,4 +99,5 @@ Not checked
   the clocks check: on route-18 the worst clock-pin slew at TT is 58.3 ps (limit 60 ps), and the
   registers on port paths lie within 41.5 ps of the mean arrival of ``clk_core`` (bar 50 ps) and 3.8 ps of
   ``clk_mgmt``'s (bar 125 ps).
-- The whole run has not been repeated with ``patience = 4``.
+- The whole run has not been repeated with ``patience = 4``. The four checks that had no result passed at
+  ``patience = 4`` in the partial run signoff-11 (runs/signoff-11.rst).
