@@ -19,6 +19,7 @@ module cfg_decoder (
   input  logic         rsp_full,
   input  logic [3:0]   rsp_pointer,
   input  logic [3:0]   rsp_read_pointer,
+  input  logic [3:0]   returned_gray,    // flits whose tx credit came back, management domain
 
   // SEQUENCER
   output logic         preempt_start,
@@ -71,11 +72,14 @@ module cfg_decoder (
     KIND_COMPLETION
   } kind_t;
 
-  // Status queue entry: kind, tag, code and row data of a CTX_READ
+  // Status queue entry: kind, tag, code, state after the command and row data of a CTX_READ
   typedef struct packed {
     kind_t        kind;
     logic [7:0]   tag;
     logic [3:0]   code;
+    logic [4:0]   slot;
+    logic         frozen;
+    logic         tenant_valid;
     logic [127:0] row;
   } entry_t;
 
@@ -126,15 +130,27 @@ module cfg_decoder (
   logic [7:0]   send_tag;
   logic [3:0]   send_code;
   logic [31:0]  send_crc;
+  logic [4:0]   send_slot;
+  logic         send_frozen;
+  logic         send_tenant_valid;
 
   logic [7:0]   held_tag;
   logic [3:0]   held_code;
   logic [31:0]  held_crc;
+  logic [4:0]   held_slot;
+  logic         held_frozen;
+  logic         held_tenant_valid;
   logic         completion_ready;      // completion arrived, not yet written
   logic         completion_parked;     // its marker has left the queue, so later statuses may pass it
-  logic         held_unconfirmed;      // completion written, last flit not yet transmitted
+  logic         held_unconfirmed;      // completion written, credit of its last flit not yet back
+  logic         held_launched;         // its last flit has left the response FIFO
+  logic         held_returned;
+  logic [3:0]   launched_distance;     // read pointer past the target
+  logic [3:0]   returned_distance;     // returned count past the target
   logic         replay_pending;
   logic [3:0]   held_target;
+  logic [3:0]   returned_synced;
+  logic [3:0]   returned_pointer;
 
   // COMMAND COLLECTION
   // The reader half's pointers mean nothing while it is flushed
@@ -320,6 +336,9 @@ module cfg_decoder (
     enqueue_entry.kind = KIND_PLAIN;
     enqueue_entry.tag = tag;
     enqueue_entry.code = ST_OK;
+    enqueue_entry.slot = current_slot;
+    enqueue_entry.frozen = frozen;
+    enqueue_entry.tenant_valid = tenant_valid;
     enqueue_entry.row = ctx_rd_data;
     if (phase == EXECUTE && !stall) begin
       enqueue = 1'b1;
@@ -347,9 +366,13 @@ module cfg_decoder (
             end
           end
 
+          // The release follows in the next cycle, so an accepted RESUME reports it already.
           OP_RESUME: begin
             if (!frozen || !tenant_valid || busy) begin
               enqueue_entry.code = ST_REFUSED;
+            end
+            else begin
+              enqueue_entry.frozen = 1'b0;
             end
           end
 
@@ -445,42 +468,70 @@ module cfg_decoder (
   assign send_tag = send_completion ? held_tag : head.tag;
   assign send_code = send_completion ? held_code : head.code;
   assign send_crc = send_completion ? held_crc : 32'd0;
+  assign send_slot = send_completion ? held_slot : head.slot;
+  assign send_frozen = send_completion ? held_frozen : head.frozen;
+  assign send_tenant_valid = send_completion ? held_tenant_valid : head.tenant_valid;
 
   assign rsp_push = sending & ~rsp_full & ~flush;
   assign rsp_last = send_flit == (send_row ? 2'd2 : 2'd1);
 
   always_comb begin
     case (send_flit)
-      2'd0: rsp_data = {OP_STATUS, send_tag, send_code, core_reset_flag, link_reset_flag, current_slot, frozen, tenant_valid, 39'd0};
+      2'd0: rsp_data = {OP_STATUS, send_tag, send_code, core_reset_flag, link_reset_flag, send_slot, send_frozen, send_tenant_valid, 39'd0};
       2'd1: rsp_data = send_row ? head.row[63:0] : {32'd0, send_crc};
       default: rsp_data = head.row[127:64];
     endcase
   end
 
   // RESET FLAGS
+  // Both flags go with the first status that enters the response FIFO after their reset, a repeated
+  // completion included. A core reset leaves a pending LINK_RST in place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_flag <= 1'b1;
-      link_reset_flag <= 1'b0;
     end
-    else begin
-      if (send_done) begin
-        core_reset_flag <= 1'b0;
-        link_reset_flag <= 1'b0;
-      end
-      if (link_reset) begin
-        link_reset_flag <= 1'b1;
-      end
+    else if (send_done) begin
+      core_reset_flag <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      link_reset_flag <= 1'b1;
+    end
+    else if (rst_n && send_done) begin
+      link_reset_flag <= 1'b0;
+    end
+  end
+
+  // RETURNED COUNT
+  sync_cell #(
+    .WIDTH (4)
+  ) u_returned_sync (
+    .clk (clk),
+    .d   (returned_gray),
+    .q   (returned_synced)
+  );
+
+  assign returned_pointer = returned_synced ^ (returned_synced >> 1) ^ (returned_synced >> 2) ^ (returned_synced >> 3);
+
   // HELD COMPLETION
-  // The completion stays here until the link has popped its last flit for transmission;
-  // a reset of the management side before that sends it again.
+  // The completion stays here until the tx credit of its last flit is back, and a reset of the
+  // management side before that sends it again. The returned count can trail the target by 16
+  // while the response FIFO is full, so it is compared only after the read pointer has reached
+  // the target. A count 0 to 7 past the target is taken as reached and one 1 to 8 short of it as
+  // not yet, so a sample that misses the cycle on the target still decides right.
+  assign launched_distance = rsp_read_pointer - held_target;
+  assign returned_distance = returned_pointer - held_target;
+  assign held_returned = held_launched & ~returned_distance[3];
+
   always_ff @(posedge clk) begin
     if (complete) begin
       held_code <= complete_code;
       held_crc <= complete_crc;
+      held_slot <= current_slot;
+      held_frozen <= frozen;
+      held_tenant_valid <= tenant_valid;
     end
     if (park) begin
       held_tag <= head.tag;
@@ -495,6 +546,7 @@ module cfg_decoder (
       completion_ready <= 1'b0;
       completion_parked <= 1'b0;
       held_unconfirmed <= 1'b0;
+      held_launched <= 1'b0;
       replay_pending <= 1'b0;
     end
     else begin
@@ -504,17 +556,23 @@ module cfg_decoder (
       if (park) begin
         completion_parked <= 1'b1;
       end
+      // A credit that came back before the management port closed may show in the first flush
+      // cycle. The count is still good then, so it wins over the replay.
       if (send_done && send_completion) begin
         completion_ready <= 1'b0;
         completion_parked <= 1'b0;
         held_unconfirmed <= 1'b1;
+        held_launched <= 1'b0;
         replay_pending <= 1'b0;
+      end
+      else if (held_unconfirmed && !replay_pending && held_returned) begin
+        held_unconfirmed <= 1'b0;
       end
       else if (flush && held_unconfirmed) begin
         replay_pending <= 1'b1;
       end
-      else if (held_unconfirmed && !replay_pending && !flush && rsp_read_pointer == held_target) begin
-        held_unconfirmed <= 1'b0;
+      else if (held_unconfirmed && !replay_pending && !launched_distance[3]) begin
+        held_launched <= 1'b1;
       end
     end
   end

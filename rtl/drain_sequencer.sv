@@ -47,7 +47,7 @@ module drain_sequencer (
   output logic         job_restore,
   output logic         job_descriptor,
   output logic [31:0]  descriptor_crc,
-  output logic [23:0]  descriptor_length,
+  output logic [25:0]  descriptor_length,
   input  logic         job_done,
   input  logic         lc_req,
   input  logic [1:0]   lc_unit,
@@ -61,7 +61,7 @@ module drain_sequencer (
   output logic         swap_restore,
   input  logic         swap_done,
   input  logic [31:0]  swap_save_crc,
-  input  logic [23:0]  swap_save_len,
+  input  logic [25:0]  swap_save_len,
   input  logic [31:0]  swap_restore_crc,
   input  logic         swap_restore_crc_ok,
   input  logic         swap_axi_error,
@@ -144,6 +144,7 @@ module drain_sequencer (
         RUN, FROZEN: begin
           if (preempt_start) begin
             preempting <= 1'b1;
+            tenant_valid <= 1'b0;
             // Only a restore is accepted while frozen
             if (drn_freeze) begin
               phase <= STREAM;

@@ -29,9 +29,12 @@ module mgmt_link (
   input  logic        rsp_last,
   input  logic        rsp_last_next,
   output logic        rsp_pop,
+  output logic [3:0]  returned_gray,      // flits whose tx credit came back, on the read pointer's scale
 
   output logic        tx_busy             // a response packet is on its way out
 );
+
+  import tongs_pkg::*;
 
   logic        rx_valid_q;
   logic        rx_last_q;
@@ -51,6 +54,11 @@ module mgmt_link (
   logic        sending;
   logic        tx_start;
   logic        tx_clk;
+  logic        completion_start;
+  logic        completion_out;            // the last packet started is a completion status
+  logic        completion_wait;
+  logic [3:0]  returned;
+  logic [3:0]  returned_next;
 
   // PIN CAPTURE
   clock_gate u_rx_gate (
@@ -112,7 +120,7 @@ module mgmt_link (
   // leaves a link reset with no credits, so all eight are owed and granted once the port opens,
   // and no flit can reach the pins while the port is still closed.
   assign occupancy = cmd_pointer - cmd_read_pointer;
-  assign committed = {1'b0, partner_credits} + {1'b0, occupancy} + {4'd0, rx_valid_q};
+  assign committed = {1'b0, partner_credits} + {1'b0, occupancy};
   assign credit_issue = port_open & ~flush & (committed < 5'd8);
 
   always_ff @(posedge clk) begin
@@ -141,13 +149,18 @@ module mgmt_link (
     end
   end
 
-  assign tx_start = port_open & ~flush & ~sending & rsp_valid & (tx_credits >= {2'd0, tx_length});
+  // After a completion status nothing starts until every credit is back, so a copy sent again
+  // after a management reset comes right behind the first.
+  assign completion_wait = completion_out & (tx_credits != 4'd8);
+  assign completion_start = (rsp_data[51:48] == ST_SWAP_DONE) | (rsp_data[51:48] == ST_CRC_ERROR) | (rsp_data[51:48] == ST_AXI_ERROR);
+  assign tx_start = port_open & ~flush & ~sending & ~completion_wait & rsp_valid & (tx_credits >= {2'd0, tx_length});
   assign rsp_pop = tx_start | (sending & port_open);
   assign tx_busy = tx_start | sending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sending <= 1'b0;
+      completion_out <= 1'b0;
       tx_credits <= 4'd8;
       mgmt_tx_valid <= 1'b0;
       mgmt_tx_last <= 1'b0;
@@ -155,6 +168,9 @@ module mgmt_link (
     else begin
       if (rsp_pop) begin
         sending <= ~rsp_last;
+      end
+      if (tx_start) begin
+        completion_out <= completion_start;
       end
       tx_credits <= tx_credits + {3'd0, tx_credit_q} - {3'd0, rsp_pop};
       mgmt_tx_valid <= rsp_pop;
@@ -171,6 +187,26 @@ module mgmt_link (
 
   always_ff @(posedge tx_clk) begin
     mgmt_tx_data <= rsp_data;
+  end
+
+  // RETURNED COUNT
+  // Read pointer plus credits held, less 8, in Gray code for the decoder. A pop leaves it as it is,
+  // so it moves one step at a time except at a flush, where the read pointer goes to 0. It stops
+  // when the port closes, in the same edge that raises the flush cause, so the core never sees a
+  // credit arrive after the flush it starts.
+  always_comb begin
+    returned_next = returned;
+    if (flush) begin
+      returned_next = tx_credits + {3'd0, tx_credit_q} - 4'd8;
+    end
+    else if (port_open && tx_credit_q) begin
+      returned_next = returned + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned <= returned_next;
+    returned_gray <= returned_next ^ (returned_next >> 1);
   end
 
 endmodule

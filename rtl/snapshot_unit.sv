@@ -23,7 +23,7 @@ module snapshot_unit (
   input  logic [4:0]   out_slot,
   input  logic [4:0]   in_slot,
   input  logic [31:0]  descriptor_crc,
-  input  logic [23:0]  descriptor_length,
+  input  logic [25:0]  descriptor_length,
   output logic         job_done,
 
   // CONTEXT TABLE
@@ -85,6 +85,7 @@ module snapshot_unit (
   logic [15:0]  buffer_clk;
   logic         lc_valid_a;
   logic         lc_valid_b;
+  logic         lc_valid_c;
   logic         rsp_clk;
   logic [127:0] loop_row;
   logic         fetch_issue;           // shadow reads still to issue
@@ -127,15 +128,19 @@ module snapshot_unit (
       lc_req <= 1'b0;
       lc_valid_a <= 1'b0;
       lc_valid_b <= 1'b0;
-      drn_lc_rsp_valid <= 1'b0;
+      lc_valid_c <= 1'b0;
     end
     else begin
       lc_req <= drn_lc_req_valid & port_open;
       lc_valid_a <= lc_req;
       lc_valid_b <= lc_valid_a;
-      drn_lc_rsp_valid <= lc_valid_b & port_open;
+      lc_valid_c <= lc_valid_b;
     end
   end
+
+  // Gated by the port-open flop itself, as the port's other outputs are, so that no response
+  // leaves in the first closed cycle.
+  assign drn_lc_rsp_valid = lc_valid_c & port_open;
 
   always_ff @(posedge clk) begin
     lc_unit <= drn_lc_req_unit;
@@ -255,7 +260,7 @@ module snapshot_unit (
   assign su_ctx_req = (state == ROWS) | (state == DESCRIPTOR);
   assign su_ctx_slot = out_slot;
   assign su_ctx_row = (state == ROWS) ? {1'b0, step} : ROW_CRC;
-  assign su_ctx_data = (state == ROWS) ? loop_row : {72'd0, descriptor_length, descriptor_crc};
+  assign su_ctx_data = (state == ROWS) ? loop_row : {70'd0, descriptor_length, descriptor_crc};
 
   // SEMAPHORE SHADOW ACCESS
   assign sem_access = (state == SEM_STORE) | fetch_issue;

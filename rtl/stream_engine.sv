@@ -9,7 +9,7 @@ module stream_engine #(
   input  logic                          seg_start,
   input  logic                          seg_save,
   input  logic [27:0]                   seg_base,
-  input  logic [23:0]                   seg_length,
+  input  logic [25:0]                   seg_length,
   input  logic [1:0]                    seg_end_unit,
   input  logic [17:0]                   seg_end_word,
   output logic                          seg_done,
@@ -83,7 +83,8 @@ module stream_engine #(
   logic        segment_complete;
   logic        clk_segment;
 
-  assign length_minus_one = seg_length - 24'd1;
+  // A segment is never longer than the cut, at most 16 MB, so its last offset fits in 24 bits
+  assign length_minus_one = 24'(seg_length - 26'd1);
   assign first_burst_end = (length_minus_one[23:6] > 18'd3) ? 18'd3 : length_minus_one[23:6];
 
   always_ff @(posedge clk) begin

@@ -14,7 +14,7 @@ module stream_scheduler #(
   output logic                          swap_busy,
   output logic                          swap_done,
   output logic [31:0]                   swap_save_crc,
-  output logic [23:0]                   swap_save_len,
+  output logic [25:0]                   swap_save_len,
   output logic [31:0]                   swap_restore_crc,
   output logic                          swap_restore_crc_ok,
   output logic                          swap_axi_error,
@@ -32,7 +32,7 @@ module stream_scheduler #(
   output logic [NUM_ENGINES-1:0]        seg_start,
   output logic [NUM_ENGINES-1:0]        seg_save,
   output logic [NUM_ENGINES-1:0][27:0]  seg_base,
-  output logic [NUM_ENGINES-1:0][23:0]  seg_length,
+  output logic [NUM_ENGINES-1:0][25:0]  seg_length,
   output logic [NUM_ENGINES-1:0][1:0]   seg_end_unit,
   output logic [NUM_ENGINES-1:0][17:0]  seg_end_word,
   input  logic [NUM_ENGINES-1:0]        seg_done,
@@ -254,14 +254,14 @@ module stream_scheduler #(
   // IMAGE LENGTHS AND SEGMENTS
   // ---------------------------------------------------------------------------
   logic [4:0]              sum_index;
-  logic [1:0][23:0]        image_length;
-  logic [23:0]             longest;
-  logic [23:0]             cut;
+  logic [1:0][25:0]        image_length;
+  logic [25:0]             longest;
+  logic [25:0]             cut;
   logic [1:0]              plan_step;
   logic [NUM_ENGINES-1:0]  engine_image;
   logic [NUM_ENGINES-1:0]  engine_used;
-  logic [NUM_ENGINES-1:0][23:0] engine_begin;
-  logic [NUM_ENGINES-1:0][23:0] engine_end;
+  logic [NUM_ENGINES-1:0][25:0] engine_begin;
+  logic [NUM_ENGINES-1:0][25:0] engine_end;
   logic [NUM_ENGINES-1:0][1:0]  engine_segment;
 
   always_comb
@@ -278,7 +278,7 @@ module stream_scheduler #(
       sum_index <= sum_index + 5'd1;
       for (int g = 0; g < 2; g++)
         if (sum_index < range_count[g])
-          image_length[g] <= image_length[g] + range_length[g][sum_index[3:0]];
+          image_length[g] <= image_length[g] + 26'(range_length[g][sum_index[3:0]]);
     end
   end
 
@@ -296,20 +296,19 @@ module stream_scheduler #(
       end
       if (plan_step == 2'd1) begin
         if (overlap)
-          cut <= {12'(({1'b0, longest} + 25'd8191) >> 13), 12'd0};
+          cut <= {14'(({1'b0, longest} + 27'd8191) >> 13), 12'd0};
         else
-          cut <= {12'(({1'b0, longest} + 25'd16383) >> 14), 12'd0};
+          cut <= {14'(({1'b0, longest} + 27'd16383) >> 14), 12'd0};
       end
       if (plan_step == 2'd2) begin
         for (int e = 0; e < NUM_ENGINES; e++) begin
           logic [25:0] begin_offset;
           logic [25:0] end_offset;
-          begin_offset = 26'(engine_segment[e]) * 26'(cut);
-          end_offset = begin_offset + 26'(cut);
-          engine_begin[e] <= 24'(begin_offset);
-          engine_used[e] <= (begin_offset < 26'(image_length[engine_image[e]]));
-          engine_end[e] <= (end_offset < 26'(image_length[engine_image[e]])) ? 24'(end_offset)
-                                                                             : image_length[engine_image[e]];
+          begin_offset = 26'(engine_segment[e]) * cut;
+          end_offset = begin_offset + cut;
+          engine_begin[e] <= begin_offset;
+          engine_used[e] <= (begin_offset < image_length[engine_image[e]]);
+          engine_end[e] <= (end_offset < image_length[engine_image[e]]) ? end_offset : image_length[engine_image[e]];
         end
       end
     end
@@ -318,7 +317,7 @@ module stream_scheduler #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       seg_save[e] <= ~engine_image[e];
-      seg_base[e] <= image_base[engine_image[e]] + 28'(engine_begin[e][23:12]);
+      seg_base[e] <= image_base[engine_image[e]] + 28'(engine_begin[e][25:12]);
       seg_length[e] <= engine_end[e] - engine_begin[e];
     end
   end
@@ -337,11 +336,11 @@ module stream_scheduler #(
 
   walk_t [NUM_ENGINES-1:0]       walk_mode;
   logic [NUM_ENGINES-1:0][3:0]   walk_range;
-  logic [NUM_ENGINES-1:0][23:0]  walk_offset;
-  logic [NUM_ENGINES-1:0][23:0]  walk_position;
+  logic [NUM_ENGINES-1:0][25:0]  walk_offset;
+  logic [NUM_ENGINES-1:0][25:0]  walk_position;
   logic [NUM_ENGINES-1:0]        start_found;
   logic [NUM_ENGINES-1:0][3:0]   start_range;
-  logic [NUM_ENGINES-1:0][23:0]  start_offset;
+  logic [NUM_ENGINES-1:0][25:0]  start_offset;
   engine_t                       turn;
 
   logic        s1_valid;
@@ -349,30 +348,30 @@ module stream_scheduler #(
   logic [23:0] s1_start;
   logic [23:0] s1_length;
   logic [1:0]  s1_unit;
-  logic [23:0] s1_offset;
-  logic [23:0] s1_position;
-  logic [23:0] s1_end;
+  logic [25:0] s1_offset;
+  logic [25:0] s1_position;
+  logic [25:0] s1_end;
 
   logic        s2_valid;
   engine_t     s2_engine;
   logic [23:0] s2_start;
   logic [1:0]  s2_unit;
-  logic [23:0] s2_offset;
-  logic [23:0] s2_position;
-  logic [23:0] s2_end;
-  logic [24:0] s2_range_end;
-  logic [23:0] s2_delta;
+  logic [25:0] s2_offset;
+  logic [25:0] s2_position;
+  logic [25:0] s2_end;
+  logic [25:0] s2_range_end;
+  logic [23:0] s2_delta;         // offsets inside one range
   logic [23:0] s2_last_delta;
 
   logic        s3_valid;
   engine_t     s3_engine;
   logic [1:0]  s3_unit;
-  logic [23:0] s3_offset;
-  logic [23:0] s3_position;
-  logic [23:0] s3_range_end;
+  logic [25:0] s3_offset;
+  logic [25:0] s3_position;
+  logic [25:0] s3_range_end;
   logic        s3_skip;
   logic        s3_has_end;
-  logic [23:0] s3_piece_end;
+  logic [25:0] s3_piece_end;
   logic [23:0] s3_addr;
   logic [23:0] s3_last_addr;
 
@@ -408,18 +407,18 @@ module stream_scheduler #(
     s2_offset <= s1_offset;
     s2_position <= s1_position;
     s2_end <= s1_end;
-    s2_range_end <= {1'b0, s1_offset} + {1'b0, s1_length};
-    s2_delta <= s1_position - s1_offset;
-    s2_last_delta <= s1_end - 24'd1 - s1_offset;
+    s2_range_end <= s1_offset + 26'(s1_length);
+    s2_delta <= 24'(s1_position - s1_offset);
+    s2_last_delta <= 24'(s1_end - 26'd1 - s1_offset);
 
     s3_engine <= s2_engine;
     s3_unit <= s2_unit;
     s3_offset <= s2_offset;
     s3_position <= s2_position;
-    s3_range_end <= s2_range_end[23:0];
-    s3_skip <= (s2_range_end <= {1'b0, s2_position});
-    s3_has_end <= (s2_range_end >= {1'b0, s2_end});
-    s3_piece_end <= (s2_range_end >= {1'b0, s2_end}) ? s2_end : s2_range_end[23:0];
+    s3_range_end <= s2_range_end;
+    s3_skip <= (s2_range_end <= s2_position);
+    s3_has_end <= (s2_range_end >= s2_end);
+    s3_piece_end <= (s2_range_end >= s2_end) ? s2_end : s2_range_end;
     s3_addr <= s2_start + s2_delta;
     s3_last_addr <= s2_start + s2_last_delta;
   end
@@ -433,7 +432,7 @@ module stream_scheduler #(
 
   assign piece_unit = s3_unit;
   assign piece_addr = s3_addr;
-  assign piece_length = s3_piece_end - s3_position;
+  assign piece_length = 24'(s3_piece_end - s3_position);
   assign piece_last = s3_has_end;
 
   always_comb begin
@@ -450,7 +449,7 @@ module stream_scheduler #(
       for (int e = 0; e < NUM_ENGINES; e++) begin
         walk_mode[e] <= engine_used[e] ? W_FIND : W_DONE;
         walk_range[e] <= 4'd0;
-        walk_offset[e] <= 24'd0;
+        walk_offset[e] <= 26'd0;
         walk_position[e] <= engine_begin[e];
         start_found[e] <= 1'b0;
       end
@@ -602,17 +601,17 @@ module stream_scheduler #(
   logic [31:0] fold_acc;
   logic [31:0] fold_factor;
   logic        fold_multiply;
-  logic [24:0] fold_bits;
+  logic [24:0] fold_bits;        // a segment is at most 16 MB
   logic [4:0]  fold_padding;
   logic [4:0]  fold_lowest;
   engine_t     fold_engine;
-  logic [23:0] fold_length;
+  logic [25:0] fold_length;
   logic        fold_active;
   logic        engines_started;
 
   assign fold_last_segment = overlap ? 2'(NUM_ENGINES / 2 - 1) : 2'(NUM_ENGINES - 1);
   assign fold_engine = (overlap && fold_image) ? engine_t'(fold_segment + 2'(NUM_ENGINES / 2)) : engine_t'(fold_segment);
-  assign fold_length = engine_used[fold_engine] ? engine_end[fold_engine] - engine_begin[fold_engine] : 24'd0;
+  assign fold_length = engine_used[fold_engine] ? engine_end[fold_engine] - engine_begin[fold_engine] : 26'd0;
   assign fold_active = (state == S_FIND) || (state == S_START) || (state == S_RUN) || (state == S_FINISH);
 
   // An engine's done flag still holds the previous swap's until its segment starts, so no segment
@@ -645,7 +644,7 @@ module stream_scheduler #(
           end
         end
         F_SEGMENT: begin
-          fold_bits <= 25'({1'b0, fold_length} + 25'd31) & ~25'd31;
+          fold_bits <= 25'((fold_length + 26'd31) & ~26'd31);
           fold_padding <= 5'(~fold_length[4:0] + 5'd1);
           fold_state <= F_LENGTH;
         end

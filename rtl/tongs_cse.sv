@@ -183,6 +183,7 @@ module tongs_cse
   logic        rsp_last_next;
   logic        rsp_pop;
   logic [63:0] rsp_data;
+  logic [3:0]  returned_gray;
 
   cdc_fifo u_cmd_fifo (
     .scan_en         (scan_en),
@@ -247,6 +248,7 @@ module tongs_cse
     .rsp_last         (rsp_last),
     .rsp_last_next    (rsp_last_next),
     .rsp_pop          (rsp_pop),
+    .returned_gray    (returned_gray),
     .tx_busy          (tx_busy)
   );
 
@@ -299,6 +301,7 @@ module tongs_cse
     .rsp_full         (rsp_full),
     .rsp_pointer      (rsp_pointer),
     .rsp_read_pointer (rsp_read_pointer),
+    .returned_gray    (returned_gray),
     .preempt_start    (preempt_start),
     .preempt_out_slot (preempt_out_slot),
     .preempt_in_slot  (preempt_in_slot),
@@ -338,7 +341,7 @@ module tongs_cse
   logic         job_descriptor;
   logic         job_done;
   logic [31:0]  descriptor_crc;
-  logic [23:0]  descriptor_length;
+  logic [25:0]  descriptor_length;
   logic         lc_req;
   logic [1:0]   lc_unit;
   logic [2:0]   lc_index;
@@ -351,7 +354,7 @@ module tongs_cse
   logic         swap_busy;
   logic         swap_done;
   logic [31:0]  swap_save_crc;
-  logic [23:0]  swap_save_len;
+  logic [25:0]  swap_save_len;
   logic [31:0]  swap_restore_crc;
   logic         swap_restore_crc_ok;
   logic         swap_axi_error;
@@ -569,7 +572,7 @@ module tongs_cse
   logic [NUM_ENGINES-1:0]         seg_start;
   logic [NUM_ENGINES-1:0]         seg_save;
   logic [NUM_ENGINES-1:0][27:0]   seg_base;
-  logic [NUM_ENGINES-1:0][23:0]   seg_length;
+  logic [NUM_ENGINES-1:0][25:0]   seg_length;
   logic [NUM_ENGINES-1:0][1:0]    seg_end_unit;
   logic [NUM_ENGINES-1:0][17:0]   seg_end_word;
   logic [NUM_ENGINES-1:0]         seg_done;
