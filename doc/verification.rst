@@ -11,7 +11,7 @@ Runs
 ========================  =======================================================================================================
 run                       what it covers
 ========================  =======================================================================================================
-``workload``              the swap workload: 64 KB saved while 64 KB are restored, tenants sharing the accumulators and one scratchpad range, memory read latency 8, ready always high; prints ``FIGURE swap_cycles``
+``workload``              the swap workload: 64 KB saved while 64 KB are restored, tenants sharing the accumulators and one scratchpad range, memory read latency 8, ready always high; prints ``FIGURE swap_cycles``, and ``overlap_start_ns`` and ``overlap_end_ns``, the window from the start of the cycle of the overlapped swap's first W or R beat to its last, for the power analysis
 ``ordering``              review rows R1 and C1: shared and split layouts and the C1 layout, with the scoreboard of reads before writes
 ``ready_random``          R2: random ready and gaps on every AXI and snapshot channel; small, empty and four-way cut images in every direction
 ``reorder``               R5: a memory that reorders bursts across IDs and adds random latency per burst
@@ -24,7 +24,23 @@ run                       what it covers
 ``axi_error``             error responses on B and on R, their outcome for the save and the restore, and a CTX_READ of every row
 ========================  =======================================================================================================
 
-All eleven runs pass. Together they take about 1.2 s of simulation in Verilator. The workload gives 1,052 swap cycles and the run at 100 cycles of latency 1,144.
+Some tests check one rule of the interface note or the integration notes at the ports, each with its own failure message. The link partner in these runs is reset with ``rst_mgmt_n``, takes no flit while in reset and returns a tx credit only for a flit it has consumed.
+
+================================  ================  ====================================================================================================
+test                              run               rule and case
+================================  ================  ====================================================================================================
+completion across a mgmt reset    ``link_reset``    a mgmt reset 0 to 16 core cycles after a release, 9 to 11 cycles low: the SWAP_DONE, with LINK_RST, comes before the answer to a QUERY sent once the partner holds its 8 credits
+image past 16 MB                  ``large_image``   two ranges of 0x800040 bytes in units 0 and 1 saved alone and restored alone: 262,146 W and R beats, every byte, row 7 with length 0x1000080 in bits [57:32] and the CRC, SWAP_DONE
+tenant valid during a swap        ``control``       a QUERY and a refused RESUME while the streams run report frozen 1 and tenant valid 0
+status fields at handling         ``control``       with tx credits withheld, QUERYs handled before a PREEMPT report the old current slot, and a held restore's SWAP_DONE reports frozen 1 after a later RESUME
+LINK_RST over a core reset        ``link_reset``    a mgmt reset, a core reset and a QUERY, in both orders: CORE_RST and LINK_RST both set
+closed loop-counter port          ``core_reset``    requests in every cycle up to a core reset: ``drn_lc_rsp_valid`` is low in every cycle in which the core port is closed, as every run checks
+rx credits after a mgmt reset     ``link_reset``    the 8 credits come in the 8 cycles after the 8th ``clk_mgmt`` edge, with a QUERY sent once the partner holds 1 to 8 of them
+================================  ================  ====================================================================================================
+
+All eleven runs pass. Together they take about 1 s of simulation in Verilator. The workload gives 1,052 swap cycles and the run at 100 cycles of latency 1,144.
+
+The image past 16 MB has a run of its own, ``large_image``, which moves 262,146 beats each way in 532 us of simulated time, about 13 s in Verilator. The sign-off configuration gives it as an extra bench, so the mutants and coverage run it on the RTL and the gate-level runs leave it out. At gate level it would take hours. An image of exactly 32 MB, the longest that the range rules allow, needs the 26th bit of the length. Directed runs outside the bench saved and restored 32 MB alone and overlapped, but no run of the bench reaches that bit.
 
 Mutants and coverage
 --------------------

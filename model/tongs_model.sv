@@ -170,30 +170,46 @@ package tongs_model;
     return keys;
   endfunction
 
+  // Bytes [low, high) of the word that holds them, as a strobe mask
+  function automatic logic [63:0] byte_mask(longint unsigned low, longint unsigned high);
+    logic [63:0] mask = '0;
+    for (longint unsigned b = low; b < high; b++)
+      mask[b[5:0]] = 1'b1;
+    return mask;
+  endfunction
+
+  // Marks the bytes [low, high) in masks keyed by word, a word at a time.
+  function automatic void mark_bytes(input longint unsigned key_base, input longint unsigned low,
+                                     input longint unsigned high, ref mask_map_t masks);
+    longint unsigned address = low;
+    while (address < high) begin
+      longint unsigned word_end = ((address >> 6) + 1) << 6;
+      longint unsigned stop = high < word_end ? high : word_end;
+      longint unsigned key = key_base | (address >> 6);
+      if (!masks.exists(key))
+        masks[key] = '0;
+      masks[key] = masks[key] | byte_mask(address - ((address >> 6) << 6), stop - ((address >> 6) << 6));
+      address = stop;
+    end
+  endfunction
+
   function automatic void segment_masks(input range_list_t ranges, input longint unsigned low,
                                         input longint unsigned high, ref mask_map_t masks);
     longint unsigned first = 0;
     foreach (ranges[i]) begin
       longint unsigned piece_low = low > first ? low : first;
       longint unsigned piece_high = high < first + ranges[i].length ? high : first + ranges[i].length;
-      for (longint unsigned offset = piece_low; offset < piece_high; offset++) begin
-        longint unsigned address = ranges[i].start + (offset - first);
-        longint unsigned key = unit_key(ranges[i].unit, address);
-        if (!masks.exists(key))
-          masks[key] = '0;
-        masks[key][address[5:0]] = 1'b1;
-      end
+      if (piece_low < piece_high)
+        mark_bytes(longint'(ranges[i].unit) << 18, ranges[i].start + (piece_low - first),
+                   ranges[i].start + (piece_high - first), masks);
       first += ranges[i].length;
     end
   endfunction
 
   function automatic void memory_masks(input longint unsigned base, input longint unsigned low,
                                        input longint unsigned high, ref mask_map_t masks);
-    for (longint unsigned address = base + low; address < base + high; address++) begin
-      if (!masks.exists(address >> 6))
-        masks[address >> 6] = '0;
-      masks[address >> 6][address[5:0]] = 1'b1;
-    end
+    if (low < high)
+      mark_bytes(0, base + low, base + high, masks);
   endfunction
 
   // IMAGE CONTENTS
@@ -217,12 +233,16 @@ package tongs_model;
   function automatic void scatter_image(input range_list_t ranges, input byte_list_t image, ref word_map_t units);
     longint unsigned offset = 0;
     foreach (ranges[i]) begin
-      for (longint unsigned address = ranges[i].start; address < ranges[i].start + ranges[i].length; address++) begin
+      longint unsigned address = ranges[i].start;
+      while (address < ranges[i].start + ranges[i].length) begin
         longint unsigned key = unit_key(ranges[i].unit, address);
         logic [511:0] word = word_at(units, 0, key);
-        word[8*address[5:0] +: 8] = image[offset];
+        do begin
+          word[8*address[5:0] +: 8] = image[offset];
+          offset++;
+          address++;
+        end while (address < ranges[i].start + ranges[i].length && address[5:0] != 0);
         units[key] = word;
-        offset++;
       end
     end
   endfunction
@@ -240,11 +260,16 @@ package tongs_model;
   endfunction
 
   function automatic void write_memory(input longint unsigned base, input byte_list_t image, ref word_map_t memory);
-    foreach (image[i]) begin
+    longint unsigned i = 0;
+    while (i < image.size()) begin
       longint unsigned address = base + i;
       logic [511:0] word = word_at(memory, 1, address >> 6);
-      word[8*address[5:0] +: 8] = image[i];
-      memory[address >> 6] = word;
+      do begin
+        word[8*address[5:0] +: 8] = image[i];
+        i++;
+        address++;
+      end while (i < image.size() && address[5:0] != 0);
+      memory[(address - 1) >> 6] = word;
     end
   endfunction
 
@@ -273,17 +298,32 @@ package tongs_model;
     return state;
   endfunction
 
+  // Byte table of crc_step, so that images of many megabytes take one lookup a byte
+  logic [31:0] crc_table[256];
+  bit crc_table_ready = '0;
+
+  function automatic void fill_crc_table();
+    for (int b = 0; b < 256; b++)
+      crc_table[b] = crc_step(32'h0, b[7:0]);
+    crc_table_ready = 1;
+  endfunction
+
   function automatic logic [31:0] crc32(byte_list_t bytes);
     logic [31:0] state = 32'hFFFFFFFF;
+    if (!crc_table_ready)
+      fill_crc_table();
     foreach (bytes[i])
-      state = crc_step(state, bytes[i]);
+      state = (state >> 8) ^ crc_table[state[7:0] ^ bytes[i]];
     return ~state;
   endfunction
 
-  function automatic logic [31:0] crc32_raw(byte_list_t bytes, longint unsigned low, longint unsigned high);
+  function automatic logic [31:0] crc32_raw(byte_list_t bytes, longint unsigned low,
+                                            longint unsigned high);
     logic [31:0] state = '0;
+    if (!crc_table_ready)
+      fill_crc_table();
     for (longint unsigned i = low; i < high; i++)
-      state = crc_step(state, bytes[i]);
+      state = (state >> 8) ^ crc_table[state[7:0] ^ bytes[i]];
     return state;
   endfunction
 
@@ -436,7 +476,7 @@ package tongs_model;
   function automatic logic [127:0] crc_row(logic [31:0] crc, longint unsigned length);
     logic [127:0] bits = '0;
     bits[31:0] = crc;
-    bits[55:32] = length[23:0];
+    bits[57:32] = length[25:0];
     return bits;
   endfunction
 

@@ -27,6 +27,14 @@ model = ["rtl/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+# The image past 16 MB moves 262,146 beats each way, which at gate level would take hours, so it runs in RTL
+# alone, for the mutants and coverage.
+[[extra_bench]]
+top = "tongs_cse_tb"
+files = ["model/tongs_model.sv", "tb/tongs_bench_pkg.sv", "tb/tongs_runs_pkg.sv", "tb/tongs_axi_memory.sv", "tb/tongs_axi_checker.sv", "tb/tongs_snapshot_units.sv", "tb/tongs_snapshot_checker.sv", "tb/tongs_drain_units.sv", "tb/tongs_link_partner.sv", "tb/tongs_port_monitor.sv", "tb/tongs_cse_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=large_image"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -55,6 +63,11 @@ reason = "Gray pointers of the command and response FIFOs, each taken by a two-f
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["*returned_gray"]
+reason = "Gray count of flits whose tx credit came back, taken by the decoder's two-flop sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["*.cause", "*.flushed"]
 reason = "reset handshake of the FIFO halves, taken by the partner domain's sync_cell"
 
@@ -74,8 +87,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, so the RTL has the ports with outputs tied low"
 
+# Power and IR drop are judged over the overlapped swap, from its first stream beat to its last.
 [power]
 workload = "test=workload"
+from_ns = "overlap_start_ns"
+to_ns = "overlap_end_ns"
 
 # Outline fixed at RTL freeze: 327.672 x 218.430 um, 54% utilization
 [[goal]]

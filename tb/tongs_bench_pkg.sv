@@ -4,6 +4,7 @@ package tongs_bench_pkg;
   // VERDICT
   int error_count = '0;
   int error_limit = 25;
+  realtime watchdog_ns = 40000.0;               // a run that moves a large image moves it on
   string test_name = "workload";
 
   function automatic void fail(string check, string message);
@@ -74,9 +75,11 @@ package tongs_bench_pkg;
   bit probe_counter_after_reset = '0;
   bit probe_unit3 = '0;
   bit probe_during_swap = '0;                   // loop-counter requests while a swap runs frozen
+  bit counter_every_cycle = '0;                 // a loop-counter request in every cycle, through a core reset
   int tx_credit_delay = 1;
   bit tx_credit_hold = '0;
   int rx_gap_percent = '0;
+  int send_after_credits = '0;                  // the partner's next flit waits until it holds this many credits
 
   // ENVIRONMENT STATE
   word_map_t unit_words;                    // accumulators, scratchpad, semaphores: key = unit, word
@@ -284,6 +287,9 @@ package tongs_bench_pkg;
   int partner_credits = '0;
   int flits_sent = '0;
   int packets_cut = '0;
+  int flits_lost_in_reset = '0;
+  int block_tx_credits = '0;                    // tx credits the block holds, as the partner counts them
+  int rx_credit_edges[$];                  // clk_mgmt edges after the pin rose that saw the first 8 credits
 
   function automatic void send_packet(logic [63:0] words[$], int gap);
     foreach (words[i]) begin

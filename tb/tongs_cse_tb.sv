@@ -234,9 +234,7 @@ module tongs_cse_tb;
   // MAIN
   initial begin
     int seed;
-    realtime limit_ns;
     seed = 1;
-    limit_ns = 40000.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
@@ -245,8 +243,9 @@ module tongs_cse_tb;
     $display("INFO run %s seed %0d clk_core %0.3f ns clk_mgmt %0.3f ns", test_name, seed, core_period, mgmt_period);
     fork
       begin
-        #(limit_ns);
-        $display("BENCH FAIL: watchdog after %0.0f ns in run %s", limit_ns, test_name);
+        while ($realtime < watchdog_ns)
+          #(watchdog_ns - $realtime);
+        $display("BENCH FAIL: watchdog after %0.0f ns in run %s", watchdog_ns, test_name);
         $error("run %s hung", test_name);
         $finish;
       end

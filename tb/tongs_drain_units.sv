@@ -109,7 +109,8 @@ module tongs_drain_units (
     in_flight.delete();
     fetching = 0;
     fetch_expected = 0;
-    lc_req_valid <= 1'b0;
+    if (!counter_every_cycle)
+      lc_req_valid <= 1'b0;
     probe_after_reset = probe_counter_after_reset;
     drain_after_reset = 1;
     port_seen_open = 0;
@@ -133,7 +134,7 @@ module tongs_drain_units (
 
     // Requests while the core is in reset and in the first cycles after it get no answer.
     if (!rst_n || edges_after_reset < 2) begin
-      lc_req_valid <= probe_after_reset && chance(70);
+      lc_req_valid <= (probe_after_reset && chance(70)) || counter_every_cycle;
       lc_req_unit <= random_below(3);
       lc_req_index <= random_below(8);
       if (rst_n)
@@ -177,6 +178,19 @@ module tongs_drain_units (
           in_flight.push_back(request);
           probes_during_swap++;
         end
+      end else if (counter_every_cycle && !fetching) begin
+        request_t request;
+        request.unit = random_below(3);
+        request.index = random_below(8);
+        request.cycle = cycle;
+        request.slot = current_slot >= 0 && slot_loop_known[current_slot] ? current_slot : -1;
+        request.saved_slot = -1;
+        request.incoming_slot = -1;
+        request.probe = 1;
+        lc_req_valid <= 1'b1;
+        lc_req_unit <= request.unit;
+        lc_req_index <= request.index;
+        in_flight.push_back(request);
       end else if (fetching && fetch_order.size() > 0) begin
         if (fetch_wait > 0) begin
           fetch_wait--;

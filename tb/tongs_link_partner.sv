@@ -23,6 +23,7 @@ module tongs_link_partner (
   bit operated = '0;
   bit checks_before = '0;
   int epoch = '0;
+  int edges_after_release = '0;
   longint cycle = '0;
 
   function automatic void receive_flit(bit judged);
@@ -49,6 +50,9 @@ module tongs_link_partner (
     tx_credit <= 1'b0;
     send_queue.delete();
     owed = 0;
+    owed_wait = 0;
+    rx_credit_edges.delete();
+    edges_after_release = 0;
   end
 
   always @(posedge clk) begin
@@ -58,16 +62,19 @@ module tongs_link_partner (
       tx_credit <= 1'b0;
       partner_credits = 0;
       owed = 0;
+      owed_wait = 0;
       gap_loaded = 0;
 
-      // Flits that leave before the port closes still arrive. At power-on the outputs are unknown
-      // until the port first closes, so nothing arrives before the link has once been out of reset.
+      // A partner in reset consumes nothing, so flits that the block still sends are lost and earn no credit.
       if (tx_valid === 1'b1 && operated)
-        receive_flit(0);
+        flits_lost_in_reset++;
       in_reset_before = 1;
     end else begin
       automatic bit judged = mgmt_checks_on && checks_before;
       operated = 1;
+      edges_after_release++;
+      if (rx_credit === 1'b1 && rx_credit_edges.size() < LINK_CREDITS)
+        rx_credit_edges.push_back(edges_after_release);
       if (in_reset_before) begin
         if (partial.size() > 0) begin
           packets_cut++;
@@ -104,6 +111,8 @@ module tongs_link_partner (
         end
       end
 
+      block_tx_credits = dut_credits;
+
       // CREDITS FROM THE BLOCK
       if (rx_credit === 1'b1) begin
         partner_credits++;
@@ -121,8 +130,9 @@ module tongs_link_partner (
         end
         if (gap_left > 0) begin
           gap_left--;
-        end else if (partner_credits > 0) begin
+        end else if (partner_credits > 0 && partner_credits >= send_after_credits) begin
           automatic flit_t flit = send_queue.pop_front();
+          send_after_credits = 0;
           rx_valid <= 1'b1;
           rx_data <= flit.data;
           rx_last <= flit.last;

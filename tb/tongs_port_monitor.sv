@@ -48,6 +48,16 @@ module tongs_port_monitor #(
                               $realtime, mgmt_edge));
 
   // PORT CLOSING
+  // The readies are high whenever the core port is open, so with all three low it is closed, and every valid of
+  // the port must be low in that cycle, the loop-counter response included.
+  localparam logic [8:0] CORE_VALIDS = 9'b110101011;
+
+  always @(posedge clk_core)
+    if (edges_judged && core_handshakes[6] === 1'b0 && core_handshakes[4] === 1'b0 && core_handshakes[2] === 1'b0
+        && (core_handshakes & CORE_VALIDS) !== '0)
+      fail("reset", $sformatf("a closed port's valid outputs are low: valids %b (drn_lc_rsp_valid last) high while %s",
+                              core_handshakes & CORE_VALIDS, "axi_bready, axi_rready and snp_rd_rsp_ready are low"));
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_reset_edges++;

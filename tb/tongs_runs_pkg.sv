@@ -54,6 +54,7 @@ package tongs_runs_pkg;
   localparam longint unsigned BASE_B = 40'h00_0080_0000;
   localparam longint unsigned BASE_C = 40'h01_2340_0000;
   localparam longint unsigned BASE_D = 40'hF0_0000_1000;
+  localparam longint unsigned BASE_E = 40'h20_0000_0000;
 
   // Static class methods are compiled once; module tasks would be inlined at every call site.
   class tongs_runs;
@@ -398,6 +399,12 @@ package tongs_runs_pkg;
       end
     endtask
 
+    static function void make_optional(int tag);
+      foreach (awaited[i])
+        if (awaited[i].tag == tag)
+          awaited[i].optional = 1;
+    endfunction
+
     // SWAPS
     static function void compare_words(ref word_map_t actual, ref word_map_t expected, input int space,
                                           input string what);
@@ -465,6 +472,7 @@ package tongs_runs_pkg;
           e.check_crc = 1;
           e.crc = '0;
         end
+        tenant_valid = 0;
         e.may_be_passed = 1;
         e.check_state = 1;
         e.frozen = !(s.code == ST_SWAP_DONE && s.restore && !s.hold);
@@ -481,13 +489,19 @@ package tongs_runs_pkg;
     static task finish_swap(inout swap_t s, input bit measure = 0, input int limit = SWAP_CYCLES_LIMIT);
       packet_t packet;
       bit got;
-      int code;
       wait_answer(s.tag, packet, got);
       if (!got) begin
         swap_expected = 0;
         note($sformatf("PREEMPT tag %0d was lost to a reset", s.tag));
         return;
       end
+      settle_swap(s, packet, measure, limit);
+    endtask
+
+    // Judges a swap's data and moves the model on, from the status packet of its PREEMPT.
+    static task settle_swap(inout swap_t s, input packet_t packet, input bit measure = 0,
+                            input int limit = SWAP_CYCLES_LIMIT);
+      int code;
       code = packet.word[0][51:48];
       if (code != s.code && s.restore && s.planned)
         note($sformatf("the model's CRC of the incoming image is %h, the block reports %h", crc32(s.incoming),
@@ -652,8 +666,8 @@ package tongs_runs_pkg;
         @(core_edge);
     endtask
 
-    // With query_at_release the partner sends a QUERY as soon as the block has granted it a credit.
-    static task mgmt_reset(input int cycles, input real phase = 0.43, input bit query_at_release = 0);
+    // Queries queued at the release leave as soon as the block has granted the partner a credit.
+    static task mgmt_reset(input int cycles, input real phase = 0.43, input int queries_at_release = 0);
       @(mgmt_edge);
       #(mgmt_period * phase);
       mgmt_checks_on = 0;
@@ -663,7 +677,7 @@ package tongs_runs_pkg;
       repeat (cycles) @(mgmt_edge);
       #(mgmt_period * 0.29);
       rst_mgmt_level = 1'b1;
-      if (query_at_release)
+      for (int i = 0; i < queries_at_release; i++)
         query(1, 0, release_query_tag);
       @(mgmt_edge);
       mgmt_checks_on = 1;
@@ -788,6 +802,19 @@ package tongs_runs_pkg;
       return r;
     endfunction
 
+    // Window of the last swap's stream transfers, from the first to the last W or R handshake. The checker stamps
+    // a beat at the edge that takes it, so the window starts one period earlier to hold that beat's whole cycle.
+    static function void report_overlap();
+      realtime first = first_write_beat_time < first_read_beat_time ? first_write_beat_time : first_read_beat_time;
+      realtime last = last_write_beat_time > last_read_beat_time ? last_write_beat_time : last_read_beat_time;
+      if (write_beats == 0 || read_beats == 0) begin
+        fail("bench", "the overlapped swap moved no W or no R beat");
+        return;
+      end
+      $display("FIGURE overlap_start_ns %0.1f", first - core_period);
+      $display("FIGURE overlap_end_ns %0.1f", last);
+    endfunction
+
     // RUNS
     static task test_workload();
       begin_run();
@@ -796,6 +823,7 @@ package tongs_runs_pkg;
       swap(3, 3, 0, 1);
       tenant_works(3);
       swap(3, 9, 1, 1, 0, 1);
+      report_overlap();
       check_slot_rows(3);
       query_now();
     endtask
@@ -815,6 +843,63 @@ package tongs_runs_pkg;
       tenant_works(6);
       swap(6, 7, 1, 1);
       query_now();
+    endtask
+
+    static task test_large_image();
+      begin_run();
+      setup_slot(7, layout(7), BASE_D, 14);
+      swap(7, 7, 0, 1);
+      large_image(7);
+    endtask
+
+    // IMAGES PAST 16 MB
+    // Two ranges just over 8 MB, one in each unit, make the smallest image whose length needs 25 bits. The
+    // running tenant of slot 1 takes them as its descriptor, then is saved alone and restored alone.
+    static task large_image(input int running);
+      int tag;
+      range_list_t ranges;
+      longint unsigned length;
+      longint unsigned beats;
+      ranges.push_back(span(UNIT_ACCUMULATOR, 24'h000000, 24'h800040));
+      ranges.push_back(span(UNIT_SCRATCHPAD, 24'h000040, 24'h800040));
+      length = image_length(ranges);
+      beats = length / WORD_BYTES;
+      answer_timeout = 400000;
+      watchdog_ns = $realtime + 2 * beats * core_period + 40000.0;
+
+      setup_slot(1, layout(9), BASE_E, 15);
+      tenant_works(running);
+      swap(running, 1, 1, 1);
+      write_row(1, 6, descriptor_row(BASE_E, ranges.size()), tag);
+      write_row(1, 8, ranges_row(ranges, 8), tag);
+      expect_done(tag);
+      slot_ranges[1] = ranges;
+      tenant_works(1);
+
+      // SAVE
+      swap(1, 1, 1, 0);
+      if (write_beats != beats)
+        fail("large_image", {"an image is every byte of its live ranges: ",
+                             $sformatf("the save of %0d bytes moved %0d W beats, expected %0d", length, write_beats,
+                                       beats)});
+      if (slot_length[1] != length)
+        fail("bench", $sformatf("the model saved %0d bytes of %0d", slot_length[1], length));
+      read_row(1, 7, crc_row(slot_crc[1], length), tag);
+      awaited[$].what = "CTX_READ of row 7 after a save past 16 MB (length in bits [57:32], CRC in [31:0])";
+      expect_done(tag);
+
+      // RESTORE
+      // The last word of each range is changed first, so only a restore of the whole image brings it back.
+      foreach (ranges[i]) begin
+        longint unsigned key = unit_key(ranges[i].unit, ranges[i].start + ranges[i].length - 1);
+        unit_words[key] = ~unit_read(key);
+      end
+      swap(1, 1, 0, 1);
+      if (read_beats != beats)
+        fail("large_image", {"an image is every byte of its live ranges: ",
+                             $sformatf("the restore of %0d bytes moved %0d R beats, expected %0d", length, read_beats,
+                                       beats)});
+      answer_timeout = 8000;
     endtask
 
     static task test_ready_random();
@@ -962,8 +1047,12 @@ package tongs_runs_pkg;
       swap(12, 3, 1, 1);
       check_slot_rows(12);
 
-      // Second core reset, idle: resume and saves refused until a restore-only swap.
+      // Second core reset, idle: resume and saves refused until a restore-only swap. A loop-counter request in
+      // every cycle up to the reset finds the cycle whose response would fall due after the port closes.
+      counter_every_cycle = 1;
+      repeat (10) @(core_edge);
       core_reset(16, 0.23);
+      counter_every_cycle = 0;
       wait_freeze(1);
       simple_command(OP_RESUME, 0, 16'h1 << ST_REFUSED, "RESUME after core reset", tag);
       begin
@@ -1068,32 +1157,9 @@ package tongs_runs_pkg;
       setup_slot(13, layout(8), BASE_A, 71);
       setup_slot(14, layout(9), BASE_B, 72);
       swap(13, 13, 0, 1);
-      for (int trial = 0; trial < 6; trial++) begin
-        int from = trial % 2 == 0 ? 13 : 14;
-        int to = trial % 2 == 0 ? 14 : 13;
-        int offset = trial == 0 ? 40 : 2 * trial - 2;
-        tenant_works(from);
-        s.out_slot = from;
-        s.in_slot = to;
-        s.save = 1;
-        s.restore = 1;
-        s.hold = 0;
-        refresh_crc_row(to);
-        if (trial == 0) begin
-          tx_credit_hold = 1;
-          for (int i = 0; i < LINK_CREDITS / 2; i++)
-            query(0, 0, tag);
-        end
-        start_swap(s);
-        wait_freeze(1);
-        wait_freeze(0);
-        repeat (offset) @(core_edge);
-        mgmt_reset(6, 0.17 * trial);
-        make_mandatory(s.tag);
-        tx_credit_hold = 0;
-        finish_swap(s);
-        wait_fetch();
-      end
+      for (int trial = 0; trial < 6; trial++)
+        swap_across_mgmt_reset(trial % 2 == 0 ? 13 : 14, trial % 2 == 0 ? 14 : 13, trial == 0 ? 40 : 2 * trial - 2,
+                               6, 0.17 * trial, trial == 0);
       note($sformatf("%0d status packets were cut by link resets", packets_cut));
 
       // CORE RESETS WHILE A STATUS LEAVES
@@ -1110,6 +1176,142 @@ package tongs_runs_pkg;
       mgmt_reset(5, 0.66, 1);
       expect_done(release_query_tag);
       wait_partner_credits(200);
+
+      credits_after_mgmt_reset();
+      link_flag_across_core_reset();
+
+      // COMPLETION STATUS AGAINST A MGMT RESET
+      // The reset falls in the middle of a clk_mgmt cycle, swept over the first cycles after the release.
+      setup_slot(1, layout(10), BASE_C, 73);
+      setup_slot(2, layout(11), BASE_D, 74);
+      wait_freeze(1);
+      swap(1, 1, 0, 1);
+      for (int trial = 0; trial < 9; trial++)
+        swap_across_mgmt_reset(trial % 2 == 0 ? 1 : 2, trial % 2 == 0 ? 2 : 1, trial == 0 ? 5 : 2 * trial - 2,
+                               9 + trial % 3, 0.5, 0);
+    endtask
+
+    // A completion status is confirmed only by the credits of its flits, so one cut by a mgmt reset comes again,
+    // with LINK_RST, ahead of the answer to the QUERY that the partner sends once it holds its 8 credits.
+    static task swap_across_mgmt_reset(input int from, input int to, input int offset, input int cycles,
+                                       input real phase, input bit hold_credits);
+      swap_t s;
+      int tag;
+      packet_t answer;
+      bit got;
+      bit in_time;
+      logic [63:0] words[$];
+      expect_t e;
+      tenant_works(from);
+      s.out_slot = from;
+      s.in_slot = to;
+      s.save = 1;
+      s.restore = 1;
+      s.hold = 0;
+      s.write_error = 0;
+      s.read_error = 0;
+      refresh_crc_row(to);
+      if (hold_credits) begin
+        tx_credit_hold = 1;
+        for (int i = 0; i < LINK_CREDITS / 2; i++)
+          query(0, 0, tag);
+      end
+      start_swap(s);
+      wait_freeze(1);
+      wait_freeze(0);
+      repeat (offset) @(core_edge);
+      mgmt_reset(cycles, phase);
+      make_mandatory(s.tag);
+      tx_credit_hold = 0;
+      wait_partner_credits(200);
+      e = expectation("QUERY after a mgmt reset that followed a release", ST_OK);
+      e.check_state = 1;
+      e.frozen = 0;
+      e.tenant = 1;
+      e.check_slot = 1;
+      e.slot = to;
+      words.push_back(command_header(OP_QUERY, 8'h0, 5'd0, 5'd0, 3'b000));
+      command(words, e, tag);
+      wait_answer(tag, answer, got);
+      // An associative read of a missing tag would create it, so only a tag that exists is read.
+      in_time = answers.exists(s.tag);
+      if (in_time)
+        in_time = answers[s.tag].mgmt_cycle <= answer.mgmt_cycle;
+      if (!in_time) begin
+        string rule = {"a completion status not confirmed sent at a mgmt reset is sent again ahead of the answer ",
+                       "to any later command"};
+        fail("link_reset", {rule, $sformatf(": no SWAP_DONE of PREEMPT %0d->%0d before the QUERY's answer", from, to),
+                            $sformatf(", mgmt reset %0d core cycles after the release, low %0d clk_mgmt cycles", offset,
+                                      cycles)});
+        if (!answers.exists(s.tag)) begin
+          packet_t assumed;
+          make_optional(s.tag);
+          assumed.word[0] = status_header(s.tag, s.code, 0, 0, to, 0, 1);
+          assumed.word[1] = '0;
+          settle_swap(s, assumed);
+          wait_fetch();
+          return;
+        end
+      end
+      finish_swap(s);
+      wait_fetch();
+    endtask
+
+    // The 8 rx credits after a mgmt reset come in the 8 cycles that follow the 8th clk_mgmt edge after the pin
+    // rises, whatever flits the partner sends meanwhile. A QUERY waits over the reset and leaves once the
+    // partner holds a given number of credits, from 1 to 8.
+    static task credits_after_mgmt_reset();
+      for (int wait_for = 1; wait_for <= LINK_CREDITS; wait_for++) begin
+        int sent;
+        send_after_credits = wait_for;
+        mgmt_reset(9, 0.5, 1);
+        sent = flits_sent;
+        repeat (24) @(mgmt_edge);
+        if (flits_sent == sent)
+          fail("bench", "no command followed the credits after the mgmt reset");
+        foreach (rx_credit_edges[i])
+          if (rx_credit_edges[i] != 9 + i) begin
+            string rule = {"the 8 rx credits after a mgmt reset are granted in 8 consecutive cycles, the first in ",
+                           "the cycle after the 8th clk_mgmt edge after the pin rises"};
+            fail("mgmt_rx", {rule, $sformatf(": with a flit sent at the partner's credit %0d, ", wait_for),
+                             $sformatf("credit %0d came at edge %0d, expected %0d (credits at edges %p)", i + 1,
+                                       rx_credit_edges[i], 9 + i, rx_credit_edges)});
+            break;
+          end
+        if (rx_credit_edges.size() != LINK_CREDITS)
+          fail("mgmt_rx", $sformatf("%0d rx credits in the 24 cycles after a mgmt reset, expected %0d",
+                                    rx_credit_edges.size(), LINK_CREDITS));
+        expect_done(release_query_tag);
+      end
+    endtask
+
+    // LINK_RST waits for the first status after a mgmt reset, whatever core reset comes before that status.
+    static task link_flag_across_core_reset();
+      int tag;
+      packet_t packet;
+      bit got;
+      for (int order = 0; order < 2; order++) begin
+        if (order == 0) begin
+          mgmt_reset(9, 0.5);
+          wait_partner_credits(200);
+          core_reset(24, 0.5);
+        end else begin
+          core_reset(24, 0.5);
+          mgmt_reset(9, 0.5);
+          wait_partner_credits(200);
+        end
+        wait_freeze(1);
+        query(1, 0, tag);
+        wait_answer(tag, packet, got);
+        if (got && !(packet.word[0][47] && packet.word[0][46])) begin
+          string rule = {"LINK_RST is set in the first status after a mgmt reset, CORE_RST in the first after a ",
+                         "core reset"};
+          fail("link_reset", {rule, $sformatf(": with the %s reset first and no status between, ",
+                                              order == 0 ? "mgmt" : "core"),
+                              $sformatf("the QUERY answered core_rst %0d link_rst %0d", packet.word[0][47],
+                                        packet.word[0][46])});
+        end
+      end
     endtask
 
     static task test_control();
@@ -1206,6 +1408,22 @@ package tongs_runs_pkg;
       simple_command(OP_CLEAR, 6, 16'h1 << ST_OK, "CLEAR of an idle slot during the swap", tag);
       slot_valid[6] = 0;
       forget_semaphores(6);
+
+      // Tenant valid is cleared when a PREEMPT is accepted, so statuses handled while the streams run show it low.
+      wait_freeze(1);
+      query(1, 0, tag);
+      awaited[$].what = "QUERY while the streams run (tenant valid is cleared when a PREEMPT is accepted)";
+      awaited[$].frozen = 1;
+      awaited[$].tenant = 0;
+      awaited[$].check_slot = 1;
+      awaited[$].slot = 1;
+      simple_command(OP_RESUME, 0, 16'h1 << ST_REFUSED, "RESUME during the swap (fields at its handling)", tag);
+      awaited[$].code = ST_REFUSED;
+      awaited[$].check_state = 1;
+      awaited[$].frozen = 1;
+      awaited[$].tenant = 0;
+      awaited[$].check_slot = 1;
+      awaited[$].slot = 1;
       finish_swap(s);
       axi_write_response_base = 0;
       wait_fetch();
@@ -1308,6 +1526,86 @@ package tongs_runs_pkg;
       expect_done(tag);
       slot_valid[1] = 1;
       swap(1, 1, 0, 1);
+      query_now();
+      fields_at_handling();
+    endtask
+
+    static task wait_block_credits();
+      int waited = 0;
+      while (block_tx_credits != LINK_CREDITS) begin
+        @(mgmt_edge);
+        waited++;
+        if (waited > 400)
+          stop_run($sformatf("the block holds %0d tx credits, not %0d", block_tx_credits, LINK_CREDITS));
+      end
+    endtask
+
+    // Every status shows the state when its command is handled, after the command's own effect, and a completion
+    // the state at the end of its swap, however long the status then waits for tx credits.
+    static task fields_at_handling();
+      int tag;
+      swap_t s;
+      setup_slot(2, layout(11), BASE_B, 85);
+
+      // More QUERYs than the block's 8 tx credits send and its response FIFO takes, then a swap that ends and
+      // releases. The credits are withheld only once the block holds all 8.
+      wait_block_credits();
+      tx_credit_hold = 1;
+      for (int i = 0; i < 10; i++) begin
+        query(1, 0, tag);
+        awaited[$].what = $sformatf("QUERY %0d handled before a PREEMPT, sent after it (fields at handling)", i + 1);
+      end
+      repeat (40) @(mgmt_edge);
+      tenant_works(1);
+      s.out_slot = 1;
+      s.in_slot = 2;
+      s.save = 1;
+      s.restore = 1;
+      s.hold = 0;
+      s.write_error = 0;
+      s.read_error = 0;
+      start_swap(s);
+      wait_freeze(1);
+      wait_freeze(0);
+      repeat (40) @(mgmt_edge);
+      tx_credit_hold = 0;
+      finish_swap(s);
+      wait_fetch();
+
+      // A held restore's completion waits behind statuses while a RESUME may release
+      wait_block_credits();
+      tx_credit_hold = 1;
+      for (int i = 0; i < 8; i++) begin
+        query(1, 0, tag);
+        awaited[$].what = $sformatf("QUERY %0d handled before a held PREEMPT (fields at handling)", i + 1);
+      end
+      repeat (40) @(mgmt_edge);
+      tenant_works(2);
+      s.out_slot = 2;
+      s.in_slot = 1;
+      s.hold = 1;
+      start_swap(s);
+      awaited[$].what = "held PREEMPT 2->1 whose status waits past a RESUME (fields at the end of the swap)";
+      wait_freeze(1);
+      while (semaphore_writes == 0)
+        @(core_edge);
+      repeat (40) @(mgmt_edge);
+      release_slot = 1;
+      simple_command(OP_RESUME, 0, 16'h1 << ST_OK, "RESUME after a held restore (fields after its release)", tag);
+      awaited[$].check_state = 1;
+      awaited[$].frozen = 0;
+      awaited[$].tenant = 1;
+      awaited[$].check_slot = 1;
+      awaited[$].slot = 1;
+      for (int i = 0; i < 400 && freeze_level !== 1'b0; i++)
+        @(core_edge);
+      repeat (40) @(mgmt_edge);
+      tx_credit_hold = 0;
+      wait_freeze(0);
+      finish_swap(s);
+      frozen = 0;
+      expect_done(tag);
+      wait_fetch();
       query_now();
     endtask
 
@@ -1421,6 +1719,7 @@ package tongs_runs_pkg;
       case (name)
         "workload": test_workload();
         "ordering": test_ordering();
+        "large_image": test_large_image();
         "ready_random": test_ready_random();
         "reorder": test_reorder();
         "unit_latency": test_unit_latency();
