@@ -69,9 +69,9 @@ set_input_delay {*}$core -max 500 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 500 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
-# The tester holds scan_en low in functional operation and the shift mode times its paths, at 10 ns.
-# Its tree to 35,000 scan enables and clock-gate test enables cannot meet a 500 ps functional budget
-# and needs none.
+# The tester holds scan_en low in functional operation, so no path from it is timed in this mode. The
+# shift mode times its tree to the SE pins of the 33,800 scan flops and 2,700 clock gates against the
+# 10 ns shift clock. That tree cannot meet a 500 ps functional budget and needs none.
 set_case_analysis 0 [get_ports scan_en]
 
 # RESETS

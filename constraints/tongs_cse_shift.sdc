@@ -5,19 +5,18 @@ set_clock_uncertainty -setup 75 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
 # MODE
-# Shift holds the chains in shift
-set_case_analysis 1 [get_ports scan_en]
 # Neither reset moves while the chains shift
 set_case_analysis 1 [get_ports rst_core_n]
 # Neither reset moves while the chains shift
 set_case_analysis 1 [get_ports rst_mgmt_n]
 
 # UNUSED DATA AND ENABLE INPUTS
-# In shift scan_en holds the SE pin of every scan flop and every clock gate at 1, so the flops capture SI
-# and the gates pass the clock whatever their enables do (scripts/check_floorplan.tcl checks that every
-# SE pin follows scan_en). The kit's cells time D and ENA against the clock whatever SE is, so paths that
-# end at these pins are false in this mode. Without this, the functional paths between the two clock
-# trees, which are asynchronous in functional mode, read as hold misses of up to 108 ps.
+# The tester holds scan_en at 1 through the shift, and it reaches the SE pin of every scan flop and every
+# clock gate (scripts/check_floorplan.tcl checks that every SE pin follows scan_en), so the flops capture
+# SI and the gates pass the clock whatever their enables do. The kit's cells time D and ENA against the
+# clock whatever SE is, so paths that end at these pins are false in this mode. Without this, the
+# functional paths between the two clock trees, which are asynchronous in functional mode, read as hold
+# misses of up to 108 ps.
 set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
 # Clock gate enables, as above
 set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]
@@ -40,6 +39,10 @@ set scan [at_mean_arrival clk_scan]
 set chain0_in [get_ports {scan_in[0]}]
 set inputs [all_inputs -no_clocks]
 set inputs [lsearch -all -inline -not -exact $inputs $chain0_in]
+# scan_en is timed like every other shift input, to the SE pins of the scan flops and the clock gates, so
+# its tree must settle within the 10 ns shift cycle less a margin of 3,075 ps. That margin is the 3.0 ns
+# that the tester and the chip take outside the block, plus the 75 ps setup uncertainty. The port and
+# the SE pins have no case analysis, since a constant ends every path into the pin that carries it.
 set_input_delay {*}$scan -max 3000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 # Chain 0 starts on clk_mgmt flops, so its input counts from the clock at its first flop, which follows

@@ -2,11 +2,6 @@ source flow/settings.tcl
 read_libraries
 read_db $build_dir/scan/scan.odb
 read_sdc $func_sdc
-# Clock gates take scan_en on their test enables and are clocked ahead of their registers once the
-# tree is built. Placement bounds those paths by the period less that lead, so that repair gives the
-# gates a short branch of the scan enable tree.
-set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-set_max_delay [expr {1000 - $place_clock_gate_lead}] -from [get_ports scan_en] -to [get_pins -of_objects $clock_gates -filter "name == SE"]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $place_min_layer-$place_max_layer -clock $place_clock_min_layer-$place_max_layer
 set_global_routing_layer_adjustment $place_min_layer-$place_max_layer $place_layer_adjustment

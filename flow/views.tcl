@@ -2,7 +2,15 @@ source flow/settings.tcl
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/final/final.odb"}]
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 file mkdir $view_dir
+
+# MODES
+switch $mode {
+  func    { set mode_sdc $func_sdc; set view_name $design }
+  shift   { set mode_sdc constraints/${design}_shift.sdc; set view_name ${design}_shift }
+  default { error "views: VIEW_MODE must be func or shift, not '$mode'" }
+}
 
 # TYPICAL LIBRARIES
 set typical_libs {}
@@ -15,7 +23,7 @@ foreach vt $vt_tags {
 foreach macro $macro_masters { lappend typical_libs $platform_dir/lib/NLDM/$macro.lib }
 
 # LIBRARIES AND DESIGN
-# Each corner has a session of its own: with two corners loaded, the fast model took the slow
+# Each corner and mode has a session of its own: with two corners loaded, the fast model took the slow
 # corner's minimum period.
 switch $corner {
   common  { set libs {} }
@@ -36,10 +44,10 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-puts "views: $corner from $view_db, [expr {$routed ? {routed} : {not routed}}]"
+puts "views: $corner, $mode mode, from $view_db, [expr {$routed ? {routed} : {not routed}}]"
 
 if {$corner eq "common"} {
-  # ABSTRACT, NETLIST AND CONSTRAINTS
+  # ABSTRACT AND NETLIST
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
   # KEEP-OUT
@@ -83,12 +91,14 @@ if {$corner eq "common"} {
   }
 
   write_verilog -remove_cells [concat $fill_masters $fp_tap_master] $view_dir/$design.v
-  exec cp $func_sdc $view_dir/$design.sdc
 } else {
   # PARASITICS
-  # The kit has one set of extraction rules, so every corner gets the same RC.
+  # The kit has one set of extraction rules, so every corner gets the same RC. The shift session of a
+  # corner follows its functional session and reads the SPEF that that one wrote.
   set spef $view_dir/${design}_$corner.spef
-  if {$routed} {
+  if {$routed && $mode eq "shift"} {
+    read_spef $spef
+  } elseif {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
@@ -99,25 +109,40 @@ if {$corner eq "common"} {
 
   # MODEL CONSTRAINTS
   # The model is timed from a copy of the SDC without set_driving_cell, so that no port driver's delay
-  # enters its arcs, and without commands that name an SS library.
-  set model_sdc $view_dir/${design}_${corner}_model.sdc
-  set source [open $func_sdc]
+  # enters its arcs, and without commands that name an SS library. Once read, the copy is written again
+  # with every value resolved, so that it needs nothing of this installation.
+  set model_sdc $view_dir/${view_name}_${corner}_model.sdc
+  set source [open $mode_sdc]
   set copy [open $model_sdc w]
+  set drivers {}
   set command ""
   foreach line [split [read -nonewline $source] \n] {
     append command $line \n
     if {![info complete $command]} { continue }
-    if {![regexp {set_driving_cell|_SS_} $command]} { puts -nonewline $copy $command }
+    if {[regexp {set_driving_cell} $command]} {
+      lappend drivers $command
+    } elseif {![regexp {_SS_} $command]} {
+      puts -nonewline $copy $command
+    }
     set command ""
   }
   close $source
   close $copy
-
-  # TIMING MODEL
   set ::clock_tree_built $routed
   read_sdc $model_sdc
   if {$routed} { set_propagated_clock [all_clocks] }
+  write_sdc -no_timestamp $model_sdc
+
+  # TIMING MODEL
   report_worst_slack -max
   report_worst_slack -min
-  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+  write_timing_model -library_name ${view_name}_$corner $view_dir/${view_name}_$corner.lib
+
+  # HAND-OFF CONSTRAINTS
+  # The slow session writes the mode's SDC with the port drivers put back and every value resolved, the
+  # port budgets' reference pins included, so that it reads in any timer with the netlist and the kit.
+  if {$corner eq "slow"} {
+    foreach command $drivers { uplevel #0 $command }
+    write_sdc -no_timestamp $view_dir/$view_name.sdc
+  }
 }

@@ -42,21 +42,18 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_shift.sdc
 set_propagated_clock [all_clocks]
 
-# SCAN ENABLE AT THE FLOPS
-# OpenSTA drops an ICG's unconditional CLK to GCLK arc, the only one with a rising edge, once a
-# constant makes one of its conditional arcs true. With scan_en held at the port, 32,067 of the
-# 33,807 registers saw no rising clock and their paths went unconstrained. The constant is moved to
-# the scan flops' SE pins, and the clock gates, which pass the clock in shift, are left free.
+# SCAN ENABLE
+# The shift SDC leaves scan_en free, so that its paths are timed, and a constant on an ICG's SE pin
+# would also drop the gate's only rising clock arc in OpenSTA. scan_en must reach SE pins alone.
 set scan_flops [get_cells -filter "ref_name =~ SDF*"]
-unset_case_analysis [get_ports scan_en]
-foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+set scan_enables [get_fanout -from [get_ports scan_en] -flat -endpoints_only]
+foreach pin $scan_enables {
   set cell [get_property [$pin instance] ref_name]
   if {[get_property $pin name] ne "SE" || ![regexp {^(SDF|ICG)} $cell]} {
     puts "shift timing: scan_en also reaches [get_full_name $pin] ($cell) FAIL"
     incr failures
   }
 }
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # CHAIN ENDPOINTS
 # In shift the flops take SI and the clock gates are open, so nothing at the D pins, the SRAM inputs
@@ -152,23 +149,25 @@ foreach {label core_ps mgmt_ps} [list aligned 0 0 "mgmt +$skew ps" 0 $skew "core
     if {!$shown} { incr failures }
   }
 
-  # Worst slack over the chain endpoints
-  foreach {check delay scene} {setup max slow hold min fast} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $chain_ends -group_path_count 1 -sort_by_slack] 0]
-    if {$path eq ""} {
-      puts "shift timing: $label, $check at $scene: no path FAIL"
-      incr failures
-      continue
+  # Worst slack over the chain endpoints, and over scan_en's paths to the SE pins
+  foreach {what ends} [list "" $chain_ends "scan_en, " $scan_enables] {
+    foreach {check delay scene} {setup max slow hold min fast} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $ends -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts "shift timing: $label, $what$check at $scene: no path FAIL"
+        incr failures
+        continue
+      }
+      # Path ends die with the next search, so their properties are taken before the report.
+      set slack [get_property $path slack]
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      report_checks -path_delay $delay -scenes $scene -to $end -format full_clock_expanded
+      set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+      if {$slack < 0} { incr failures }
+      puts [format "shift timing: %s, %s%s at %s: worst %.1f ps (%s -> %s) %s" $label $what $check $scene $slack \
+        [get_full_name $start] [get_full_name $end] $verdict]
     }
-    # Path ends die with the next search, so their properties are taken before the report.
-    set slack [get_property $path slack]
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    report_checks -path_delay $delay -scenes $scene -to $end -format full_clock_expanded
-    set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
-    if {$slack < 0} { incr failures }
-    puts [format "shift timing: %s, %s at %s: worst %.1f ps (%s -> %s) %s" $label $check $scene $slack \
-      [get_full_name $start] [get_full_name $end] $verdict]
   }
 }
 
