@@ -114,29 +114,39 @@ final_picture: $(LAYOUT_DIR)/final/final.def
 	$(PYTHON_EXE) flow/picture.py $< $(LAYOUT_DIR)/final/layout.png
 
 # HAND-OFF VIEWS
-# One session writes the abstract, the netlist and the SDC, and one for each corner its SPEF and timing
-# model. The four sessions run side by side.
+# One session writes the abstract and the netlist, and one for each corner its SPEF and the functional
+# timing model, then a second the shift mode's model from that SPEF. The slow corner's sessions also
+# write each mode's SDC. The four lines of sessions run side by side.
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
-VIEW_FILES   := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v .sdc) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_INPUTS  := $(LAYOUT_DIR)/final/final.def flow/views.tcl $(LAYOUT_COMMON) $(FUNC_SDC) /opt/signoff/sdc.tcl
+SHIFT_SDC    := constraints/tongs_cse_shift.sdc
+VIEW_SDC     := $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+VIEW_FILES   := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v) $(VIEW_SDC) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_shift_$(corner).lib \
+                  $(VIEW_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_INPUTS  := $(LAYOUT_DIR)/final/final.def flow/views.tcl $(LAYOUT_COMMON) $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl
 
 define view_session
 @mkdir -p $(VIEW_DIR)
-VIEW_CORNER=$(1) VIEW_DIR=$(VIEW_DIR) /usr/bin/time -f "wall %e s, peak %M kB" -o $(VIEW_DIR)/$(1).time \
-  $(LAYOUT_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || (tail -20 $(VIEW_DIR)/$(1).log; exit 1)
+VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEW_DIR) /usr/bin/time -f "wall %e s, peak %M kB" -o $(VIEW_DIR)/$(1)_$(2).time \
+  $(LAYOUT_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/$(1)_$(2).log 2>&1 || (tail -20 $(VIEW_DIR)/$(1)_$(2).log; exit 1)
 endef
 
+# The delivered SDCs must read without this installation's files.
 .PHONY: views
 views: $(LAYOUT_DIR)/final/final.def flow/views.tcl
 	$(MAKE) --no-print-directory -j 4 $(VIEW_FILES)
 	@missing=0; for file in $(VIEW_FILES); do \
 	  if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; missing=1; fi; \
 	done; exit $$missing
+	@if grep -n -E '^[^#]*(\<source\>|/opt/)' $(VIEW_DIR)/*.sdc; then echo "views: an SDC above reads files of this installation"; exit 1; fi
 
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).sdc &: $(VIEW_INPUTS)
-	$(call view_session,common)
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v &: $(VIEW_INPUTS)
+	$(call view_session,common,func)
 
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
-	$(call view_session,$*)
+define view_corner
+$(VIEW_DIR)/$(DESIGN)_$(1).lib $(VIEW_DIR)/$(DESIGN)_shift_$(1).lib $(VIEW_DIR)/$(DESIGN)_$(1).spef $(if $(filter slow,$(1)),$(VIEW_SDC)) &: $(VIEW_INPUTS)
+	$$(call view_session,$(1),func)
+	$$(call view_session,$(1),shift)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))

@@ -11,10 +11,18 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_propagated_clock [all_clocks]
-# scan_en is released from the functional SDC's case analysis, so that the repairs see the slew of its
-# nets, and its paths are false here: the shift mode times them.
+# scan_en is released from the functional SDC's case analysis, so that the repairs see its nets, and is
+# timed to the SE pins as the shift mode times it: 3.0 ns outside the block, the rest of the 10 ns shift
+# cycle, and hold on the launch edge. Only the setup uncertainty differs, clk_core's 30 ps against the
+# shift clock's 75 ps. The late delay reuses the SDC's reference pin ($core), so that it replaces the
+# functional 500 ps.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
+# The SDC's crossing false path leaves the clk_mgmt registers' SE pins without hold from clk_core. They
+# are held here against their own clock 300 ps late, the offset between the clock ports that the shift
+# timing script allows.
+set_input_delay {*}$mgmt -min -300 -add_delay [get_ports scan_en]
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 set report_dir $build_dir/eco
 file mkdir $report_dir
