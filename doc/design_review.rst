@@ -124,7 +124,9 @@ One further finding was examined and not taken. It counted the clock insertion d
 Known weaknesses
 ----------------
 
-- The link confirms a held completion status when its last flit leaves the output register, not when the partner returns that flit's credit. The link model (doc/models.rst, counterexample ``link_mgmt_reset_last_status_flit``) shows that a management reset in the cycle that flit is on the wires loses it, because the partner is reset with the block. The window is one clk_mgmt cycle and the fix, confirming on the returned credit, is not made yet.
+- The link recognises a completion status by its status code (SWAP_DONE, CRC_ERROR or AXI_ERROR) when it starts the packet, to hold later statuses until the completion's last credit is back. This holds only while no other command is answered with those codes.
+- The decoder confirms a held completion when the count of returned tx credits, carried from ``clk_mgmt`` in Gray code, is 0 to 7 flits past the completion's last flit. It assumes that it samples the count at least once in that window, which holds at the block's clock ratio. The bench and directed runs passed at core periods of 0.7 to 2.4 ns against the 2.5 ns ``clk_mgmt``.
+- At a core reset the link discards a status packet that would have to wait for tx credits, or for the credit of an earlier completion status. The link model's decisions (doc/models.rst) keep every whole packet in the response FIFO, so the design departs from the model there. The interface note states what the design does.
 - A save engine runs ahead of a layout in which a restore segment starts at words that another save engine has still to read (case C1). The rule keeps the data right but the swap then takes up to about 1,600 cycles (bench run ordering), so the 1,100-cycle figure holds for the workload's layout and not for every layout.
 - With a random extra snapshot read latency per read, an overlapped swap takes about 1,400 cycles, because responses of different tags wait behind one another in the shared response buffer. No specification figure covers it.
 - The reset tree's ``settled`` flag stays high for one cycle after a flush ends. A management reset pulse shorter than the interface note's minimum (section Port closing) whose synchronised edge lands in that cycle is acknowledged without a flush of its own (doc/verification.rst, section on mutants). In the one trace found, the other domain's reset started the flush anyway. For pulses of at least 8 ``clk_mgmt`` cycles the order of reset and flush is proved. The fix is not made, since the RTL is frozen.

@@ -11,6 +11,7 @@ Clocks and resets
 - The link partner resets its credit counters with ``rst_mgmt_n``. It then holds no rx credit and grants the block 8 tx credits, which the block assumes it holds. It sends its first flit only after the block has returned a credit. The block grants all 8 with ``mgmt_rx_credit`` pulses in 8 consecutive cycles, the first in the cycle after the 8th rising edge of ``clk_mgmt`` after the pin rises (interface note, section Port closing).
 - The partner can receive from that cycle on, because a held completion status may be sent at once.
 - A core reset leaves the partner's credits alone. Flits it sends while the block sees the core in reset are dropped and credited back.
+- The partner returns a tx credit only for a flit it has consumed. A completion status counts as delivered when the credit of its last flit comes back, and the block sends no other status until then.
 - In shift mode both clock ports carry the one shift clock. The two ports need not be balanced against each other, because every chain crosses between the domains at most once, through a lockup latch.
 
 Port budgets and clock arrival
@@ -33,7 +34,7 @@ Drain and loop counters:
 - ``drn_lc_mtx``, ``drn_lc_vec`` and ``drn_lc_dma`` stay stable from the rise of ``drn_dma_st_ack`` until the release.
 - The units fetch all 24 loop counters after each release, which always follows a restore. A new PREEMPT is refused with BUSY until they have. The units may fetch in any order and may repeat a request.
 - A fall of ``drn_freeze`` while ``drn_issue_req`` stays high is a core reset, not a release. The units do not fetch counters then, stay stopped, and answer the drain requests that follow. A fetch in progress at a core reset is abandoned.
-- A loop-counter request gets no response while the core is in reset, which lasts until ``axi_rready`` and ``snp_rd_rsp_ready`` rise again, 7 rising edges of ``clk_core`` after ``rst_core_n`` rises. The units need none then, because no release comes after a core reset before a restore completes.
+- A loop-counter request gets no response while the core is in reset, which lasts until ``axi_rready`` and ``snp_rd_rsp_ready`` rise again. That is 7 rising edges of ``clk_core`` after ``rst_core_n`` rises, or up to 12 cycles of ``clk_mgmt`` (30 ns) after it while the management link still sends statuses from before the reset (interface note, section Port closing). The units need none then, because no release comes after a core reset before a restore completes.
 
 Memory
 ------
@@ -48,6 +49,7 @@ Cluster controller
 - Every command gets one status, matched by its tag. The status of an accepted PREEMPT comes when its swap ends and can follow the statuses of later commands. Tags of outstanding commands must differ.
 - A status can arrive twice after a management reset. The block sends an unconfirmed completion status again, and the second copy has LINK_RST set. The controller drops a status whose command it has already seen answered.
 - After a management reset the controller sends QUERY first. A replayed completion status always comes before the answer. The controller reissues an outstanding PREEMPT only if no completion for it arrived before that answer, and a BUSY answer to the reissued PREEMPT means the first one is still running.
+- Statuses of commands handled before a core reset may still arrive after it, until the core port reopens, and the reset does not set CORE_RST in them (interface note, section Core reset alone). Every other command outstanding at the reset gets no status, one whose status would have to wait for tx credits or for the credit of an earlier completion status included.
 - A PREEMPT in progress at a core reset gets no status. The controller learns of the reset from the chip's reset controller, or from CORE_RST in the next status. To recover it makes a slot valid again by writing its row 7 and restores it with a restore-only PREEMPT. Rows and images of the slots that the interrupted swap used may be partly written and must be rewritten first.
 - The range lists must follow the rules of the interface note (section Image layout). No command writes the semaphore shadow, so restore only slots that a save has filled unless unspecified semaphores are acceptable.
 
@@ -77,11 +79,13 @@ file                              corner             contents                   
 ``views/tongs_cse.lef``           all                outline, signal pins on M4 and M5, VDD and VSS on M9,  ``write_abstract_lef -bloat_occupied_layers``
                                                      obstructions on every layer in use                     and the keep-out opened on M1 to M8
 ``views/tongs_cse.v``             all                netlist without fill and tap cells                     ``write_verilog -remove_cells``
-``views/tongs_cse.sdc``           all                functional constraints of the block                    copy
+``views/tongs_cse.sdc``           all                functional constraints, every value resolved           ``write_sdc`` in the SS functional session
+``views/tongs_cse_shift.sdc``     all                shift constraints, every value resolved                ``write_sdc`` in the SS shift session
 ``views/tongs_cse_slow.lib``      SS, 0.63 V, 100 C  timing model: checks and arcs at the ports, clock      ``write_timing_model``
                                                      latency, pin loads and limits
 ``views/tongs_cse_typical.lib``   TT, 0.70 V, 25 C   timing model                                           ``write_timing_model``
 ``views/tongs_cse_fast.lib``      FF, 0.77 V, 0 C    timing model                                           ``write_timing_model``
+``views/tongs_cse_shift_*.lib``   each corner        shift-mode timing model (slow, typical, fast)          ``write_timing_model``
 ``views/tongs_cse_CORNER.spef``   each corner        parasitics of every net                                ``extract_parasitics``, ``write_spef``
 ================================  =================  =====================================================  ==========================================
 
@@ -92,8 +96,10 @@ a file is missing or empty.
 How they are made
 ~~~~~~~~~~~~~~~~~
 
-We run four sessions side by side, each on 4 threads: one for the abstract, netlist and SDC, and one for each
-corner. A corner's session reads only that corner's standard-cell libraries (LVT and SLVT) and the SRAMs' typical
+We run four lines of sessions side by side, each on 4 threads. The first writes the abstract and the netlist. Each
+of the others takes one corner: a functional session extracts and writes the SPEF and the model, then a shift
+session reads that SPEF and writes the shift model. The two sessions of the SS corner also write the hand-off SDCs.
+A corner's session reads only that corner's standard-cell libraries (LVT and SLVT) and the SRAMs' typical
 views. With two corners loaded in one session, the fast model took the slow corner's minimum period (1,467 ps for
 1,020 ps on ``clk_core``), while its arcs were right.
 
@@ -101,8 +107,11 @@ views. With two corners loaded in one session, the fast model took the slow corn
   each of the 163,984 nets the same total capacitance. Couplings can differ in the last digit from one run to the
   next.
 - Extraction stops on any short or open in the layout, so views are written only from a clean route.
-- The timing models are written with propagated clocks from a copy of the SDC (``tongs_cse_CORNER_model.sdc``
-  beside them). The copy leaves out the ``set_driving_cell`` commands, so that no port driver's delay enters the
+- The hand-off SDCs are written by the timer from the constraints as read, so they need no file of this
+  installation. Their port budgets name register clock pins of the delivered netlist. ``make views`` fails if any
+  SDC in the folder sources a file or names an installation path.
+- The timing models are written with propagated clocks from a copy of the SDC (``tongs_cse_CORNER_model.sdc`` and
+  ``tongs_cse_shift_CORNER_model.sdc`` beside them). The copy leaves out the ``set_driving_cell`` commands, so that no port driver's delay enters the
   arcs, and any command that names an SS library.
 - The abstract closes every layer that the block uses over the whole die. The keep-out stays open on M1 to M8, where
   the block has its own obstructions, so that the chip can place and route its thermal sensor and droop detector
@@ -121,5 +130,6 @@ Limits
 - Without the SDC's drivers, the snapshot response inputs miss hold inside the block (worst slack -18.9 ps at SS,
   -7.2 ps at TT and -4.9 ps at FF on the layout of route-4, against +3.0 ps at FF with the drivers). The models carry
   these hold checks at the pins, so the chip's timing judges them with its real drivers.
-- The SDC sources the sign-off helper for its port budgets.
+- The SDCs carry no comments. The shift models relate every check to ``clk_core``, because the one shift clock is
+  defined on both clock ports.
 - The abstract obstructs M9 over the whole die, apart from the supply pins, and the implant layers too.

@@ -166,7 +166,8 @@ Flits and credits
 - The block then pulses ``mgmt_rx_credit`` high for one cycle for each flit it has freed, at most one a cycle. Flits freed by a flush or dropped at a core reset are credited back the same way.
 - The block sends a flit on tx only while it holds a tx credit. It holds 8 after a management reset and gains one in each cycle in which ``mgmt_tx_credit`` is high.
 - A status packet is sent only when it is whole in the block and the block holds credits for all its flits. Its flits then go out on consecutive cycles.
-- The command FIFO passes whole packets only. A packet longer than four flits is kept as its first four flits, which the decoder answers with BAD_LENGTH. Its remaining flits are dropped and their credits returned.
+- After a completion status (SWAP_DONE, CRC_ERROR or AXI_ERROR) the block starts no other status packet until the tx credit of the completion's last flit is back. The partner must return a tx credit only for a flit it has consumed, and a partner that holds credits back holds back every later status too.
+- The command FIFO passes whole packets only. A packet longer than four flits is kept as its first four flits, which the decoder answers with BAD_LENGTH, or with BAD_OPCODE when its opcode is unknown. Its remaining flits are dropped and their credits returned.
 
 Command packets
 ~~~~~~~~~~~~~~~
@@ -216,12 +217,12 @@ header                 [45:41]    current slot
 header                 [40]       frozen
 header                 [39]       tenant valid
 header                 [38:0]     0
-second                 [31:0]     image CRC of the save for SWAP_DONE, computed restore CRC for CRC_ERROR, else 0
+second                 [31:0]     image CRC of the save for SWAP_DONE, or of the restored image when the swap has no save, computed restore CRC for CRC_ERROR, else 0
 second                 [63:32]    0
 second, CTX_READ       [63:0]     row bits [63:0], followed by a third flit with bits [127:64]
 =====================  =========  ================================================================
 
-The status fields describe the state when the status is written, after the command's own effect.
+The status fields describe the state when the status is written, after the command's own effect. CORE_RST and LINK_RST are the exception: they are set in the first status packet that the block passes to the link after the reset, which may be a completion status sent again.
 
 ====  ===========  ==================================================================
 code  name         meaning
@@ -240,7 +241,7 @@ code  name         meaning
 Outcome of each command
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each command gets one status. A PREEMPT that is accepted is answered when its swap ends, and every other status is written when the command is handled. Commands other than PREEMPT are handled while a swap is in progress, so their statuses can come before the status of an earlier PREEMPT. Among all other statuses the order is the command order. The tag tells the controller which command a status answers.
+Each command gets one status. A PREEMPT that is accepted is answered when its swap ends, and every other status is written when the command is handled. Commands other than PREEMPT are handled while a swap is in progress, so their statuses can come before the status of an earlier PREEMPT. A swap's release, current slot and tenant valid change when its swap ends, before its completion status is written, so a status that comes before the completion status may already show them. Among all other statuses the order is the command order. The tag tells the controller which command a status answers.
 
 The conditions of a PREEMPT are checked in the order of this table, and the first that holds gives the answer.
 
@@ -292,7 +293,7 @@ The requests and acknowledges are levels in a four-phase handshake. A request ri
 
 1. ``drn_issue_req`` rises, and the block waits for ``drn_issue_ack``.
 2. ``drn_mtx_req``, ``drn_vec_req``, ``drn_dma_ld_req`` and ``drn_dma_st_req`` rise in that order, each after the previous acknowledge is high.
-3. ``drn_freeze`` rises 3 cycles after ``drn_dma_st_ack`` is first high at the port.
+3. ``drn_freeze`` rises 2 cycles after ``drn_dma_st_ack`` is first high at the port.
 4. The block samples ``drn_lc_mtx``, ``drn_lc_vec`` and ``drn_lc_dma`` once, at the rising edge that ends the first cycle in which ``drn_freeze`` is high at the port. The units must hold them stable from ``drn_dma_st_ack`` rising until the release.
 
 If the block is already frozen when a PREEMPT is accepted, the requests and ``drn_freeze`` stay high and steps 1 to 4 are skipped. Only a restore can be accepted then.
@@ -317,8 +318,8 @@ Loop-counter port
 - A request (``drn_lc_req_valid`` high) may come in every cycle. It reads counter ``drn_lc_req_index`` of unit ``drn_lc_req_unit`` of the current slot.
 - The response is at the port 4 cycles after the request, with ``drn_lc_rsp_valid`` high for one cycle. Responses are in request order, one per request.
 - Unit 3 is answered with data 0.
-- A request that is at the port in the cycle in which ``drn_freeze`` falls at a release, or later, sets that counter's fetched flag. A request for unit 3 sets none.
-- A request is answered only while the core domain is out of reset and its port is open. For this port the core is in reset from the fall of ``rst_core_n`` until the core port reopens, at the 7th rising edge of ``clk_core`` after ``rst_core_n`` rises (section Port closing). A request made in that time gets no response and sets no flag, and neither does an earlier request whose response would fall due after the port has closed.
+- A request that is at the port in the last cycle in which ``drn_freeze`` is high at a release, or later, sets that counter's fetched flag. A request for unit 3 sets none.
+- A request is answered only while the core domain is out of reset and its port is open. For this port the core is in reset from the fall of ``rst_core_n`` until the core port reopens, at the 7th rising edge of ``clk_core`` after ``rst_core_n`` rises, or later while status packets from before the reset are still being sent (section Port closing). A request made in that time gets no response and sets no flag, and neither does an earlier request whose response would fall due after the port has closed.
 - The units fetch counters only after a release, and after a core reset no release comes before a restore completes, so they never need an answer while the core is in reset.
 
 Images
@@ -346,7 +347,7 @@ AXI use
 - The save engines take AW and W in turn, burst by burst, round robin among the engines that have a burst ready. W bursts follow the order of their AW, and the beats of one burst are never interleaved with another's. A gap between the beats of one burst is legal, though the block aims to leave none. A burst's AW may come before, with or after its first W beat.
 - Restore engines issue AR in turn, burst by burst. An engine issues an AR only when its staging buffer has room for the whole burst, so ``axi_rready`` is high whenever the port is open. R bursts arrive in AR order because they share one ID, and a FIFO of issued bursts routes each beat to its engine.
 - ``axi_bready`` is high whenever the port is open.
-- The number of read bursts outstanding is bounded by the staging buffers at 16 per engine. The block does not bound the writes outstanding.
+- The read beats outstanding are bounded by the staging buffer at 64 per engine, which is at most 16 four-beat bursts and a segment's short last burst. The block does not bound the writes outstanding.
 
 Snapshot use
 ~~~~~~~~~~~~
@@ -376,7 +377,7 @@ row      bits          content
 6        [32:28]       range count, 0 to 16
 6        others        0
 7        [31:0]        image CRC
-7        [55:32]       image length in bytes
+7        [57:32]       image length in bytes
 7        others        0
 8 to 15  64 per range  range j in row 8 + j/2, bits [64(j mod 2)+63 : 64(j mod 2)]
 =======  ============  ===================================================================================
@@ -390,6 +391,8 @@ range bits        field
 [63:50]           0
 ================  ==========================================
 
+Bits given as 0 are stored as written and returned by CTX_READ, and the block ignores them.
+
 The semaphore shadow holds 32 slots of 16 words of 32 bits in two 256x32 macros. Even words are in ``u_ram0`` and odd words in ``u_ram1``, each at address slot * 8 + word / 2. A tenant's semaphores are the one snapshot word at unit 2, address 0, with semaphore w in bits [32w+31:32w]. No command reads or writes the shadow. It holds what the slot's last save read. Next to it, one flag per slot records that the slot's semaphores were saved. A save sets the flag once the semaphore word is in the shadow, and a CTX_WRITE of row 7, a CLEAR and a core reset clear it. A restore of a slot whose flag is set writes the word from the shadow. A restore of a slot whose flag is clear, such as a slot made valid by a CTX_WRITE of row 7, does not read the shadow and writes all-zero semaphores, with every strobe set.
 
 A core reset clears the 32 slot valid bits but leaves the contents of both tables.
@@ -400,7 +403,7 @@ Where requests meet
 ================================================================  ==========================================================================
 case                                                              outcome
 ================================================================  ==========================================================================
-several clients want the context table in one cycle               granted in this order: loop-counter requests, snapshot unit, stream scheduler, management commands. A waiting client keeps its request.
+several clients want the context table in one cycle               granted in this order: loop-counter requests, snapshot unit, stream scheduler, management commands. A waiting client keeps its request, so loop-counter requests in every cycle hold back every other client, commands and a running swap among them, until a cycle comes without one.
 a read and a write of one row in one cycle                        the one granted first goes first. A read returns the row as written by every write granted before it.
 loop-counter request and CTX_WRITE of that row in one cycle       the loop-counter read goes first and returns the old row
 loop-counter requests during a swap                               answered as always, from the current slot as the table holds it at the grant. Against the swap's loop-state write of that slot the order is free. They set no fetched flag before the release.
@@ -442,7 +445,9 @@ port opens after the pin rises                     7th or 8th
 
 A port works normally until it closes, so transfers may still complete in the first cycles after the pin falls.
 
-The reopening delay is the same in both domains, 7 rising edges of the domain's clock after its pin rises (8 when the first is missed), for a pin held low at least the minimum below. The first open cycle is the one that follows that edge. A shorter pulse is stretched inside the block until the clock-crossing FIFOs have been flushed on both sides, and its port reopens later.
+The reopening delay is the same in both domains, 7 rising edges of the domain's clock after its pin rises (8 when the first is missed), for a pin held low at least the minimum below and, at a core reset, no status packet in the response FIFO. The first open cycle is the one that follows that edge. A shorter pulse is stretched inside the block until the clock-crossing FIFOs have been flushed on both sides, and its port reopens later.
+
+Status packets in the response FIFO at a core reset keep the core in reset while the link sends them (section Core reset alone). The core port then reopens at most 7 cycles of ``clk_mgmt`` after the last of their flits is at the pins. They are at most 8 flits, which leave one a cycle, so after a pulse of at least the minimum the core port reopens at most 12 cycles of ``clk_mgmt`` (30 ns) after ``rst_core_n`` rises.
 
 - Core port. ``axi_rready``, ``axi_bready`` and ``snp_rd_rsp_ready`` rise in the first open cycle, which is the first cycle after a core reset as the ports see it. A loop-counter request or a transfer in that cycle is taken normally.
 - Management port. The link's outputs follow the port-open flop by one cycle. The first ``mgmt_rx_credit`` pulse, and the first flit of a waiting status, are therefore at the pins in the cycle after the 8th rising edge of ``clk_mgmt`` after ``rst_mgmt_n`` rises.
@@ -459,7 +464,7 @@ In mid-traffic:
 - The drain outputs take their reset values: ``drn_issue_req`` high, the other four requests low, ``drn_freeze`` low.
 - The swap in progress and its status are lost. The rows and image of the slots it used may be partly written.
 - The command FIFO is flushed in both halves. Flits that arrive for the core while the link sees it in reset are dropped up to the last flit of their packet, so no packet is cut. The link returns the credits of every flushed and dropped flit once it sees the core out of reset.
-- The response FIFO is flushed in both halves, except that a status packet whose transmission has begun is sent whole.
+- The link goes on sending the whole status packets in the response FIFO for as long as it never has to wait to start the next one. The response FIFO is then flushed in both halves, with any packet that would have to wait for tx credits or for the credit of a completion status sent before it. Statuses of commands handled before the reset can therefore arrive until the core port reopens, and the reset does not set CORE_RST in them.
 - The management link stays up. The partner keeps its credits, since the flits it sent on them are dropped or flushed and their credits returned.
 
 After the reset:
@@ -476,7 +481,7 @@ In mid-traffic:
 
 - The link, its credit counters, both FIFOs in both halves and the decoder's packet framing are reset. Commands not yet handled are lost without a status, and a status packet being sent is cut at the tx port.
 - A swap in progress runs on and finishes.
-- The completion status of a PREEMPT (SWAP_DONE, CRC_ERROR or AXI_ERROR) is kept in the core domain until the link reports its last flit sent. If that report has not arrived when the management reset comes, the status is sent again, ahead of the answer to any command received after the reset. A status can therefore arrive twice. Other statuses are not sent again.
+- The completion status of a PREEMPT (SWAP_DONE, CRC_ERROR or AXI_ERROR) is kept in the core domain until the tx credit of its last flit comes back. If that credit has not come back when the management reset comes, the status is sent again, ahead of the answer to any command received after the reset. A status can therefore arrive twice. Other statuses are not sent again.
 - The core domain's ports and the drain state are untouched.
 
 After the reset:

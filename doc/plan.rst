@@ -43,7 +43,7 @@ Every byte crosses two ports. A save reads the snapshot read port (north) and wr
 Swap cycles
 ~~~~~~~~~~~
 
-The testbench prints ``FIGURE swap_cycles N``, counted from the first snapshot read or AR of the swap's streams to the last B response or the last stream snapshot write, whichever is later. The semaphore read before the streams and the semaphore write-back after them are outside the figure. The workload saves a 64 KB image while it restores another 64 KB image, at a memory read latency of 8 cycles. The save path and the restore path run side by side.
+The testbench prints ``FIGURE swap_cycles N``. N is the cycle of the last counted transfer less that of the first. The first is the swap's first stream snapshot read request or AR, and the last is its last B response or last stream snapshot write, whichever is later. The semaphore read before the streams and the semaphore write-back after them are not counted. The workload saves a 64 KB image while it restores another 64 KB image. Its memory returns the first R beat of a burst 8 cycles after the AR, or once the burst before it has been returned, and each B response a random 2 to 4 cycles after the last W beat of its burst. The snapshot units answer a read 2 cycles after the request when the block is ready for it, and the memory and the units keep every ready high. The save path and the restore path run side by side.
 
 ========================================================  ==========  =============
 term                                                      save path   restore path
@@ -92,8 +92,8 @@ clock          port                         period  uncertainty setup / hold  mo
 =============  ===========================  ======  ========================  =====
 
 - ``clk_core`` and ``clk_mgmt`` are asynchronous. Every crossing goes through a ``sync_cell`` or a ``cdc_fifo``, constrained by ``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``.
-- The crossings are the Gray pointers of the two FIFOs, the copy of each reset in the other domain and the link's report that a status has been sent.
-- In shift mode the tester drives both clock ports with the one 100 MHz shift clock, defined once as ``clk_scan`` on both. ``scan_en`` is 1 and both resets are inactive by case analysis. Full scan runs in 16 balanced chains. A chain crosses between the two domains at most once, through a lockup latch (DLLx1), because the chip does not balance the two clock ports against each other.
+- The crossings are the Gray pointers of the two FIFOs, the copy of each reset in the other domain and the link's Gray count of returned tx credits, which confirms a completion status.
+- In shift mode the tester drives both clock ports with the one 100 MHz shift clock, defined once as ``clk_scan`` on both. Both resets are inactive by case analysis. ``scan_en`` is 1 through the shift but has no case analysis, so that its tree to every SE pin is timed, within the 10 ns cycle less the 3.0 ns taken outside the block and 75 ps of uncertainty. Full scan runs in 16 balanced chains. A chain crosses between the two domains at most once, through a lockup latch (DLLx1), because the chip does not balance the two clock ports against each other.
 - Every flop is synchronous, the reset synchronizers included, so every flop can be a scan flop.
 
 Each domain's reset is synchronized in assertion and release by ``reset_sync`` and then carried by a pipelined tree of one or two register stages per unit. A reset is therefore a timed synchronous path at 1.0 GHz, and no asynchronous assertion reaches a live neighbour or the data input of a tree register. The port-open flops close each port one cycle before the logic behind it enters reset, which replaces gating the handshake outputs with the asynchronous reset. The resulting edge counts, the minimum assertion time and what each reset alone does are given in the interface note (section Resets). Each domain's reset is also synchronized into the other domain, following the reset-domain-crossing guidance of "Addressing the Challenges of Reset Verification in SoC Designs" (section II.B.iii), so a reset of one domain alone corrupts nothing in the other.
@@ -118,7 +118,8 @@ Clock tree
   a net that loses every SE pin it fed is taken out, with any buffer above it left without a load (104 from
   route-12 on; route-11 kept them, and the shift timing failed on them). The routed ECO releases ``scan_en`` from
   the functional case analysis, which otherwise hides these nets from the repairs (19 SE pins over the 320 ps slew
-  limit in run signoff-2), and takes its paths as false there.
+  limit in run signoff-2), and bounds its paths as the shift mode times them, with the ``clk_mgmt`` SE pins held
+  against that clock 300 ps late.
 - A leaf net may reach registers far from its buffer, since the tree builder clusters them with its M5 wire estimate.
   Routed on the lower metals, three such nets put 89 ps of slew on clock pins at TT, against sign-off's 60 ps (run
   signoff-4). On each leaf net whose slew at SS passes 70 ps, the routed ECO moves every register more than 20 um
@@ -149,22 +150,20 @@ Inputs are driven by BUFx4_ASAP7_75t_L and the clocks by BUFx8_ASAP7_75t_L. Each
 Freeze latency
 ~~~~~~~~~~~~~~
 
-The freeze must be at the port within 4 cycles of the last drain acknowledge (the specification's limit). The design takes 3.
+The freeze must be at the port within 4 cycles of the last drain acknowledge (the specification's limit). The design takes 2.
 
 =======  ===============================================================================
 cycle    event
 =======  ===============================================================================
 0        ``drn_dma_st_ack`` high at the port
 edge 1   acknowledge captured in its input flop
-1        the sequencer, waiting on the DMA store drain, decodes the acknowledge
-edge 2   sequencer freeze flop set
-2        freeze carried to the ``drn_freeze`` output flop and to the capture-enable flops of the 24 snapshot clock gates in the west strip
-edge 3   output flop and capture-enable flops set
-3        ``drn_freeze`` high at the port, the 24 gate enables high
-edge 4   the 768 snapshot flops capture ``drn_lc_mtx``, ``drn_lc_vec`` and ``drn_lc_dma``, capture enable cleared
+1        the sequencer, waiting on the DMA store drain with ``drn_dma_st_req`` high, decodes the acknowledge
+edge 2   ``drn_freeze`` output flop and the freeze pulse flop beside it set
+2        ``drn_freeze`` high at the port, the freeze pulse at the enables of the 24 snapshot clock gates in the west strip
+edge 3   the 768 snapshot flops capture ``drn_lc_mtx``, ``drn_lc_vec`` and ``drn_lc_dma``, freeze pulse cleared
 =======  ===============================================================================
 
-The freeze fans out to 24 gate enables through its own register stage, not to 768 flops, so the sequencer's path stays short.
+Only the freeze pulse fans out, to 24 gate enables rather than 768 flops, and it has cycle 2 to reach them.
 
 Loop-counter latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -316,4 +315,13 @@ keep-out centre                 (251.478, 131.220) um from the die origin
 
 The outline joins the sign-off configuration as a goal on ``die_area_um2``. After the freeze a change to the RTL needs a reason from a report, a review or a failing test, and keeps the outline.
 
-One change has been made since. The routed layouts route-2 and route-3 missed setup on paths from the register that selects the half of a response word for the aligner, which drove all 256 select inputs of the aligner's source multiplexer. The engine now keeps four copies of it, one for each 64-bit slice of that multiplexer. No routed database had passed sign-off, so the change was resynthesized and laid out again on the frozen outline, not patched into a database. Synthesis then gives 109,236 cells with 33,794 flops, and every bench run, the mutation bars and the coverage bars still pass with the same figures.
+Two changes have been made since. The first came from the routed layouts route-2 and route-3 missed setup on paths from the register that selects the half of a response word for the aligner, which drove all 256 select inputs of the aligner's source multiplexer. The engine now keeps four copies of it, one for each 64-bit slice of that multiplexer. No routed database had passed sign-off, so the change was resynthesized and laid out again on the frozen outline, not patched into a database. Synthesis then gives 109,236 cells with 33,794 flops, and every bench run, the mutation bars and the coverage bars still pass with the same figures.
+
+The second mends faults that tests at the ports found against the interface note. A completion status is now
+confirmed by the tx credit of its last flit, which the link counts in Gray code for the core domain, and no other
+status leaves until that credit is back. Each status keeps the current slot, frozen and tenant valid of the moment
+its command is handled, and a completion those of the end of its swap. Tenant valid is cleared when a PREEMPT is
+accepted, a core reset no longer clears a pending LINK_RST, the loop-counter response is gated by the port-open flop
+itself, and the link no longer counts a received flit twice when it grants rx credits. Image lengths, offsets and
+cuts are 26 bits, so that an image of up to 32 MB moves whole, and row 7 holds the length in bits [57:32]. The
+change was again resynthesized and laid out on the frozen outline. Synthesis gives 109,545 cells with 33,918 flops.
