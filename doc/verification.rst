@@ -30,7 +30,7 @@ Some tests check one rule of the interface note or the integration notes at the 
 test                              run               rule and case
 ================================  ================  ====================================================================================================
 completion across a mgmt reset    ``link_reset``    a mgmt reset 0 to 16 core cycles after a release, 9 to 11 cycles low: the SWAP_DONE, with LINK_RST, comes before the answer to a QUERY sent once the partner holds its 8 credits
-image past 16 MB                  ``large_image``   two ranges of 0x800040 bytes in units 0 and 1 saved alone and restored alone: 262,146 W and R beats, every byte, row 7 with length 0x1000080 in bits [57:32] and the CRC, SWAP_DONE
+image past 16 MB                  ``large_image``   ranges of 0x800020 and 0x800060 bytes in units 0 and 1 saved alone and restored alone: 262,146 W and R beats, every byte, row 7 with length 0x1000080 in bits [57:32] and the CRC, SWAP_DONE
 tenant valid during a swap        ``control``       a QUERY and a refused RESUME while the streams run report frozen 1 and tenant valid 0
 status fields at handling         ``control``       with tx credits withheld, QUERYs handled before a PREEMPT report the old current slot, and a held restore's SWAP_DONE reports frozen 1 after a later RESUME
 LINK_RST over a core reset        ``link_reset``    a mgmt reset, a core reset and a QUERY, in both orders: CORE_RST and LINK_RST both set
@@ -45,7 +45,7 @@ The image past 16 MB has a run of its own, ``large_image``, which moves 262,146 
 Mutants and coverage
 --------------------
 
-The sign-off command's mutation check catches 28 of 30 general mutants and 18 of 20 in control logic (bars 26 and 14). Coverage over all runs is 99.86% of RTL lines and 99.27% of branches. These figures come from the sign-off command's own run (lock, design, bench, mutants and coverage) on the RTL with the four copies of the aligner's half select, which is the RTL of the layouts from route-4 on.
+The sign-off command's mutation check catches 28 of 30 general mutants and 18 of 20 in control logic (bars 26 and 14). Coverage over all runs is 99.86% of RTL lines and 99.42% of branches. These figures come from the sign-off command's own runs of those checks on the RTL of route-22, with the mended link, decoder and 26-bit image lengths.
 
 Five points are not reached by any run:
 
@@ -54,7 +54,7 @@ Five points are not reached by any run:
 - two arms of the snapshot unit that wait for a full snapshot port, which is always empty when the semaphores move,
 - the snapshot unit's wait for the context table's grant on a descriptor write, since the bench's context table is never busy then.
 
-Four mutants survive the draw, and the same four survive a run of the mutation check after the bench's ``scan_en`` check went in (28 of 30 and 18 of 20 caught). The sign-off check still counts them, since it reads no proof, and we answer them with formal proofs rather than tests, because each one changes only state that nothing reads at that time. ``make mutant_proofs`` runs the proofs in ``tests/formal`` with SymbiYosys and Yosys and fails unless every one of them passes. A proof that runs past 10 minutes fails. Each proof restates the mutant and lists the readers of the mutated signal, so the script first checks that the RTL still holds the mutated line and the same number of uses of that signal, and fails otherwise.
+Four mutants survive the draw (28 of 30 and 18 of 20 caught). On the RTL of route-22 a fifth, survivor 26, held bit 5 of engine 2's image offset at the end of a range at 0. No run had a range that ended at such an offset, so ``large_image`` now has its first range end 32 bytes into a word, and the next run of the check caught it. The sign-off check still counts them, since it reads no proof, and we answer them with formal proofs rather than tests, because each one changes only state that nothing reads at that time. ``make mutant_proofs`` runs the proofs in ``tests/formal`` with SymbiYosys and Yosys and fails unless every one of them passes. A proof that runs past 10 minutes fails. Each proof restates the mutant and lists the readers of the mutated signal, so the script first checks that the RTL still holds the mutated line and the same number of uses of that signal, and fails otherwise.
 
 ==========  ============================================================  ==========================================================  ===========
 survivor    mutant                                                        answered by                                                 time

@@ -853,15 +853,16 @@ package tongs_runs_pkg;
     endtask
 
     // IMAGES PAST 16 MB
-    // Two ranges just over 8 MB, one in each unit, make the smallest image whose length needs 25 bits. The
+    // Two ranges just over 8 MB, one in each unit, make an image whose length needs 25 bits. The first ends
+    // at an image offset that is not a whole word, which engines 1 to 3 walk past to find their starts. The
     // running tenant of slot 1 takes them as its descriptor, then is saved alone and restored alone.
     static task large_image(input int running);
       int tag;
       range_list_t ranges;
       longint unsigned length;
       longint unsigned beats;
-      ranges.push_back(span(UNIT_ACCUMULATOR, 24'h000000, 24'h800040));
-      ranges.push_back(span(UNIT_SCRATCHPAD, 24'h000040, 24'h800040));
+      ranges.push_back(span(UNIT_ACCUMULATOR, 24'h000000, 24'h800020));
+      ranges.push_back(span(UNIT_SCRATCHPAD, 24'h000040, 24'h800060));
       length = image_length(ranges);
       beats = length / WORD_BYTES;
       answer_timeout = 400000;
