@@ -16,6 +16,8 @@ set clock_leaf_window 15.0             ;# ps between the old and the new buffer'
 set clock_leaf_fanout 20
 set clock_leaf_take 12                 ;# pins of a leaf net that takes moved registers
 set clock_leaf_buffer BUFx6f_ASAP7_75t_SL ;# under a clock gate that drives registers itself
+set clock_leaf_gate ICGx4                 ;# least size of a clock gate that feeds new leaf buffers
+set clock_leaf_resized {}
 
 proc clock_leaf_location {inst} {
   set box [$inst getBBox]
@@ -147,6 +149,7 @@ proc repair_clock_leaves {} {
 
       # The rest under new buffers beside them, as siblings of the old one where it is a buffer.
       set driver [[$net getFirstOutput] getInst]
+      set added_here $added
       while {$left ne {}} {
         set seed [clock_leaf_location [[lindex $left 0] getInst]]
         set members {}
@@ -185,6 +188,21 @@ proc repair_clock_leaves {} {
         dict set changed [[$buffer findITerm Y] getNet] 1
         incr added
         puts [format "clock leaves: %d registers of %s under %s at %.1f %.1f" [llength $members] [$net getName] $name {*}$location]
+      }
+
+      # A small clock gate that now feeds new buffers drives their wires too: ICGx1 under four of them
+      # reached 472 ps of slew at SS, against the 320 ps limit. It is sized up and placed again.
+      set feeder $driver
+      if {[clock_leaf_is_buffer $driver]} { set feeder [[[[$driver findITerm A] getNet] getFirstOutput] getInst] }
+      set master [[$feeder getMaster] getName]
+      if {$added > $added_here && [lsearch -exact $::clock_leaf_resized $feeder] < 0 && [regexp {^ICGx[12]_(.*)$} $master -> suffix]} {
+        replace_cell [$feeder getName] ${::clock_leaf_gate}_$suffix
+        foreach iterm [$feeder getITerms] {
+          set gate_net [$iterm getNet]
+          if {$gate_net ne "NULL" && [$gate_net getSigType] in {SIGNAL CLOCK}} { dict set changed $gate_net 1 }
+        }
+        lappend ::clock_leaf_resized $feeder
+        puts "clock leaves: [$feeder getName] from $master to ${::clock_leaf_gate}_$suffix"
       }
     }
   }
