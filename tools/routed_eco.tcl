@@ -53,6 +53,7 @@ source flow/clock_leaf_repair.tcl
 global_route -start_incremental
 set changed [repair_clock_leaves]
 set new_cells [lmap inst [[ord::get_db_block] getInsts] { if {[string match clock_leaf_* [$inst getName]]} { set inst } else { continue } }]
+lappend new_cells {*}$clock_leaf_resized
 if {$new_cells ne {}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
