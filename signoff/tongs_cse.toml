@@ -78,8 +78,8 @@ reason = "FIFO words, read only behind the synchronised write pointer that publi
 
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "scan_in"]
-reason = "test inputs, held still in functional mode and moved only in shift, where one clock drives both ports"
+from = ["scan_en"]
+reason = "test input, held still in functional mode and moved only in shift, where one clock drives both ports; scan_in reaches no register while scan_en is held at 0, which sign-off does in both modes now that the shift SDC leaves scan_en free"
 
 [[inserted]]
 hold = { scan_en = 0 }
