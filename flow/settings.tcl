@@ -105,7 +105,6 @@ set place_clock_min_layer M4
 set place_layer_adjustment 0.25
 set place_setup_margin 0
 set place_report_paths 20
-set place_clock_gate_lead 150           ;# ps, by which the tree clocks the gates ahead of their registers
 
 # CLOCK TREE AND REPAIR
 set cts_wire_layer M5
