@@ -19,6 +19,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en]
+# The shift mode refers scan_en to the mean arrival of the shift clock over the sinks of both clock ports,
+# which the earlier clk_mgmt tree pulls ahead of clk_core's mean: sign-off read the hold of one SE pin 4.4
+# ps worse than this script on route-22 (signoff-13). The early delay is set 10 ps before clk_core's mean.
+set_input_delay {*}$core -min -10 [get_ports scan_en]
 # The SDC's crossing false path leaves the clk_mgmt registers' SE pins without hold from clk_core. They
 # are held here against their own clock 300 ps late, the offset between the clock ports that the shift
 # timing script allows.
