@@ -102,18 +102,23 @@ checks that the offset shows on both sides of the lockup latch's paths, that ``s
 that no chain endpoint is unconstrained, and it fails on any negative slack. On the layout of route-6 it passed
 in every case. On route-11 every case met setup and hold (hold +2.4 ps at FF), but the script failed: ``scan_en``
 also reached the outputs of 104 buffers named ``clkgate_enable*`` that the clock-tree stage had left on scan_en
-leaf nets with no load. The stage takes them out since route-12, and on route-12 and route-18 the script
-passes in every case:
+leaf nets with no load. The stage takes them out since route-12. On route-12 and route-18 the script passed in every case, and on
+route-22 it fails on one chain path by 0.6 ps in every case (row shift_hold of signoff/pending):
 
-=================  ==============  ==============  ==============  ======================================================================
-case               hold, route-18  hold, route-12  hold, route-6   worst path on route-12 and route-18
-=================  ==============  ==============  ==============  ======================================================================
-ports aligned      +0.8 ps         +1.2 ps         +2.3 ps         ``scan_in[7]`` to an SI pin of the snapshot port's write skid buffer
-clk_mgmt +300 ps   +0.8 ps         +1.2 ps         +2.3 ps         the same path
-clk_core +300 ps   +0.8 ps         +1.2 ps         +2.3 ps         the same path
-=================  ==============  ==============  ==============  ======================================================================
+=================  ==============  ==============  ==============  ==========================
+case               hold, route-22  hold, route-18  hold, route-12  scan_en hold, route-22
+=================  ==============  ==============  ==============  ==========================
+ports aligned      -0.6 ps         +0.8 ps         +1.2 ps         +2.7 ps
+clk_mgmt +300 ps   -0.6 ps         +0.8 ps         +1.2 ps         +2.7 ps
+clk_core +300 ps   -0.6 ps         +0.8 ps         +1.2 ps         +2.7 ps
+=================  ==============  ==============  ==============  ==========================
 
-Hold is at FF in every case.
+Hold is at FF in every case. The worst chain path on route-12 and route-18 ran from ``scan_in[7]`` to an SI
+pin of the snapshot port's write skid buffer. On route-22 it runs from ``g_engine[2].u_engine.mem_wdata[207]``
+to the SI pin of ``g_engine[0].u_engine.side_word[972]``. The routed ECO repairs these paths with its own,
+quicker extraction and 8 ps of margin, which did not cover the difference on this one. The shift SDC leaves
+``scan_en`` free, so the script also reports its worst setup and hold to the SE pins in each case: on
+route-22 setup has at least 5,346.8 ps in hand and hold 2.7 ps.
 
 Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
 port late. Until the shift SDC timed ``scan_in[0]`` from the clock at chain 0's first flop, which is on the
@@ -123,9 +128,8 @@ script also found -3.6 ps with the ports aligned, on ``scan_in[1]`` into a flop 
 exploratory run there found two chain paths that missed hold by 1.8 and 1.2 ps; the routed ECO has kept
 8 ps of hold in hand since route-5, where route-4's kept 3.
 
-The script holds SE at 1 on the scan flops rather than on the ``scan_en`` port, after checking that the port
-reaches only SE pins: with the port held, OpenSTA drops the clock gates' rising-edge arc and leaves 32,067
-registers without a clock. Run with an offset of 5,500 ps, beyond the lockup latch's half cycle, it fails
+The script checks that the ``scan_en`` port reaches only SE pins, and it holds no pin constant, because a
+constant ends every path into the pin that carries it. Run with an offset of 5,500 ps, beyond the lockup latch's half cycle, it fails
 on the latch's own paths as well (setup -856.6 ps with ``clk_mgmt`` late).
 
 Floorplan, scan and supply check
