@@ -42,6 +42,10 @@ route-20     final          +6.1       0.00      +7.8 (FF)  3,921 edges  0      
 route-21     final          +17.0      0.00      +8.1 (FF)  3,921 edges  0           26,816
 signoff-10_  ended          +37.8      0.00      +4.2 (FF)  n/a          44          not taken
 signoff-11_  partial        not timed  not read  not timed  n/a          n/a         not taken
+signoff-12_  partial        not timed  not read  not timed  n/a          n/a         not taken
+route-22_    final          +6.0       0.00      +8.0 (FF)  1,641 edges  0           26,635
+signoff-13_  cut off        not kept   not kept  -1.7 (FF)  n/a          not ended   not taken
+route-23_    final          +6.0       0.00      +8.0 (FF)  1,641 edges  0           26,635
 ===========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -75,6 +79,12 @@ route-19 to route-21 are trials of the tree on route-18's placement, recorded in
 signoff-10 is the first whole run that ended, on route-18; its slacks are sign-off's, and its DRC count is
 M4.S.2 alone, on the same 146 windows. It wrote runs/signoff.csv.
 signoff-11 ran the four checks that read the constraint audit on route-18, at patience 4; all passed.
+signoff-12 ran power and IR drop alone on route-18, over the overlapped swap of the workload run.
+route-22 is the layout of the RTL's second change after the freeze, with ``scan_en`` timed in the shift
+mode. From route-22 the overflow is that of placement's global route, against the same adjusted capacity.
+signoff-13, the whole run on route-22, ended with the session before the constraint audit; its hold figure
+is the one shift-mode miss that its slack check printed, and its other figures were lost with the machine.
+route-23 is route-22 with ``scan_en`` held 10 ps earlier in the routed ECO, built again on a new machine.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -104,3 +114,7 @@ signoff-11 ran the four checks that read the constraint audit on route-18, at pa
 .. _cts-4: cts-4.rst
 .. _signoff-10: signoff-10.rst
 .. _signoff-11: signoff-11.rst
+.. _signoff-12: signoff-12.rst
+.. _route-22: route-22.rst
+.. _signoff-13: signoff-13.rst
+.. _route-23: route-23.rst
