@@ -38,6 +38,8 @@ closed loop-counter port          ``core_reset``    requests in every cycle up t
 rx credits after a mgmt reset     ``link_reset``    the 8 credits come in the 8 cycles after the 8th ``clk_mgmt`` edge, with a QUERY sent once the partner holds 1 to 8 of them
 ================================  ================  ====================================================================================================
 
+Each of these tests fails on the RTL before the mends (commit f70b5e7), built in Verilator with the present bench: ``link_reset`` with 15 errors (no SWAP_DONE before the QUERY's answer, the 8th rx credit one edge late, LINK_RST lost over a core reset), ``control`` with 5, ``core_reset`` with 1 (``drn_lc_rsp_valid`` high in the first closed cycle) and ``large_image`` with a short image and a wrong CRC. On the present RTL all pass.
+
 All eleven runs pass. Together they take about 1 s of simulation in Verilator. The workload gives 1,052 swap cycles and the run at 100 cycles of latency 1,144.
 
 The image past 16 MB has a run of its own, ``large_image``, which moves 262,146 beats each way in 532 us of simulated time, about 13 s in Verilator. The sign-off configuration gives it as an extra bench, so the mutants and coverage run it on the RTL and the gate-level runs leave it out. At gate level it would take hours. An image of exactly 32 MB, the longest that the range rules allow, needs the 26th bit of the length. Directed runs outside the bench saved and restored 32 MB alone and overlapped, but no run of the bench reaches that bit.
@@ -102,23 +104,28 @@ checks that the offset shows on both sides of the lockup latch's paths, that ``s
 that no chain endpoint is unconstrained, and it fails on any negative slack. On the layout of route-6 it passed
 in every case. On route-11 every case met setup and hold (hold +2.4 ps at FF), but the script failed: ``scan_en``
 also reached the outputs of 104 buffers named ``clkgate_enable*`` that the clock-tree stage had left on scan_en
-leaf nets with no load. The stage takes them out since route-12. On route-12 and route-18 the script passed in every case, and on
-route-22 it fails on one chain path by 0.6 ps in every case (row shift_hold of signoff/pending):
+leaf nets with no load. The stage takes them out since route-12. On route-12 and route-18 the script passed
+in every case, and on route-22 and route-23 it fails on one chain path by 0.6 ps in every case (row shift_hold
+of signoff/pending):
 
-=================  ==============  ==============  ==============  ==========================
-case               hold, route-22  hold, route-18  hold, route-12  scan_en hold, route-22
-=================  ==============  ==============  ==============  ==========================
-ports aligned      -0.6 ps         +0.8 ps         +1.2 ps         +2.7 ps
-clk_mgmt +300 ps   -0.6 ps         +0.8 ps         +1.2 ps         +2.7 ps
-clk_core +300 ps   -0.6 ps         +0.8 ps         +1.2 ps         +2.7 ps
-=================  ==============  ==============  ==============  ==========================
+=================  ==============  ==============  ==============  ==============  ==============
+case               hold, route-23  hold, route-22  hold, route-18  hold, route-12  scan_en hold,
+                                                                                   route-23
+=================  ==============  ==============  ==============  ==============  ==============
+ports aligned      -0.6 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
+clk_mgmt +300 ps   -0.6 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
+clk_core +300 ps   -0.6 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
+=================  ==============  ==============  ==============  ==============  ==============
 
 Hold is at FF in every case. The worst chain path on route-12 and route-18 ran from ``scan_in[7]`` to an SI
-pin of the snapshot port's write skid buffer. On route-22 it runs from ``g_engine[2].u_engine.mem_wdata[207]``
-to the SI pin of ``g_engine[0].u_engine.side_word[972]``. The routed ECO repairs these paths with its own,
-quicker extraction and 8 ps of margin, which did not cover the difference on this one. The shift SDC leaves
-``scan_en`` free, so the script also reports its worst setup and hold to the SE pins in each case: on
-route-22 setup has at least 5,346.8 ps in hand and hold 2.7 ps.
+pin of the snapshot port's write skid buffer. On route-22 and route-23 it runs from
+``g_engine[2].u_engine.mem_wdata[207]`` to the SI pin of ``g_engine[0].u_engine.side_word[972]``, over a wire
+of 0.1 ps, so the clock arrivals decide it. The routed ECO repairs hold with 8 ps of margin on its own
+extraction, which reads this path at +8.6 ps, with the clock 14 to 20 ps later than the extraction that the
+script uses. Sign-off's shift mode reported no miss on it on route-22 (signoff-13) and route-23. The shift
+SDC leaves ``scan_en`` free, so the script also reports its worst setup and hold to the SE pins in each case:
+on route-23 setup has at least 5,346.8 ps in hand and hold 5.3 ps (2.7 ps on route-22, where sign-off read
+-1.7 ps on one SE pin; the ECO has since held ``scan_en`` 10 ps earlier).
 
 Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
 port late. Until the shift SDC timed ``scan_in[0]`` from the clock at chain 0's first flop, which is on the
