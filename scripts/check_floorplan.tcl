@@ -61,6 +61,9 @@ proc wire_shapes {net} {
   return $shapes
 }
 proc source_of {net} {
+  # ::source_inversions counts the inverters passed on the way, so that a caller can ask for the
+  # port's own polarity.
+  set ::source_inversions 0
   for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne ""} {incr depth} {
     foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
     set driver [$net getFirstOutput]
@@ -68,6 +71,7 @@ proc source_of {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} { incr ::source_inversions }
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^ICG} $master]} {
       set net [[$inst findITerm CLK] getNet]
@@ -336,18 +340,19 @@ foreach inst [$block getInsts] {
   if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
   incr gate_count
   lassign [source_of [[$inst findITerm SE] getNet]] kind driver
-  if {$kind ne "port" || $driver ne "scan_en"} { lappend off_scan [$inst getName] }
+  if {$kind ne "port" || $driver ne "scan_en" || $::source_inversions % 2} { lappend off_scan [$inst getName] }
 }
 figure clock_gate_scan_enable "$gate_count clock gates, [llength $off_scan] with a test enable off scan_en [lrange $off_scan 0 2]" \
   [expr {$gate_count > 0 && [llength $off_scan] == 0}]
 
 # SCAN FLOP SHIFT ENABLE
-# The shift mode's constraints take every scan flop's D input as unused, which holds only while each
-# SE pin follows scan_en.
+# The shift mode's constraints take every scan flop's D input and every clock gate's ENA input as
+# unused, which holds only while each SE pin follows scan_en, through buffers and an even number of
+# inverters.
 set off_scan {}
 foreach inst $flops {
   lassign [source_of [[$inst findITerm SE] getNet]] kind driver
-  if {$kind ne "port" || $driver ne "scan_en"} { lappend off_scan [$inst getName] }
+  if {$kind ne "port" || $driver ne "scan_en" || $::source_inversions % 2} { lappend off_scan [$inst getName] }
 }
 figure scan_flop_scan_enable "[llength $flops] scan flops, [llength $off_scan] with a shift enable off scan_en [lrange $off_scan 0 2]" \
   [expr {[llength $flops] > 0 && [llength $off_scan] == 0}]
