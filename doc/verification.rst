@@ -177,6 +177,6 @@ What was not run
 ----------------
 
 - The bench checks that the semaphore write-back has been offered at the snapshot port before a release. The stricter rule, that the units have taken it, holds in the design but is not yet checked by the bench.
-- The gate-level runs of the bench on the synthesized and final netlists ran in the partial sign-off run signoff-8 and in the whole runs signoff-9 (route-12) and signoff-10 (route-18), and all 22 passed each time.
-- Sign-off's clocks check had no result in the whole runs signoff-9 and signoff-10, because it reads the constraint audit, whose functional mode ran past the time-out of ``patience = 2``. At ``patience = 4`` it passed on route-18 in the partial run signoff-11. ``make clock_report_final`` (``scripts/clock_report.tcl``) stands in: it holds clock-pin slew at TT to 60 ps and the registers on port paths to 5% of the period or 30 ps from their clock's mean arrival at SS, TT and FF, as sign-off does, on the flow's extraction rather than sign-off's. It found 18 clock pins over the slew limit on route-5, none on route-6, 31 on route-10 and none on route-11, route-12 or route-18, and its port part fails on route-5 with the bar lowered to 20 ps. Whether sign-off would read the same figures is not known.
+- The gate-level runs of the bench on the synthesized and final netlists ran in the whole runs signoff-9 (route-12), signoff-10 (route-18) and signoff-14 (route-23), and all 22 passed each time. ``large_image`` is not among them (see above).
+- Sign-off's clocks check passed on route-23 in the whole run signoff-14 (clock-pin slew 50.6 ps at TT, port registers within 25.4 ps of ``clk_core``'s mean at SS). ``make clock_report_final`` (``scripts/clock_report.tcl``) also measures what sign-off does not judge, skew and insertion against the plan's targets, on the flow's extraction; its slew and port figures on route-23 (52.4 ps, 29.5 ps) are a little above sign-off's. It found 18 clock pins over the slew limit on route-5, none on route-6, 31 on route-10 and none since route-11, and its port part fails on route-5 with the bar lowered to 20 ps.
 - Random snapshot latency per read is not measured against a cycle limit, since the specification gives none.

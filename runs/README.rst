@@ -46,6 +46,7 @@ signoff-12_  partial        not timed  not read  not timed  n/a          n/a    
 route-22_    final          +6.0       0.00      +8.0 (FF)  1,641 edges  0           26,635
 signoff-13_  cut off        not kept   not kept  -1.7 (FF)  n/a          not ended   not taken
 route-23_    final          +6.0       0.00      +8.0 (FF)  1,641 edges  0           26,635
+signoff-14_  ended          +16.8      0.00      +2.6 (FF)  n/a          66          not taken
 ===========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -77,7 +78,7 @@ are those of its timing reports, equal to signoff-8's, and its DRC count is M4.S
 route-18 fills the rows with decoupling cells, which makes the routed database a third smaller.
 route-19 to route-21 are trials of the tree on route-18's placement, recorded in cts-4_.
 signoff-10 is the first whole run that ended, on route-18; its slacks are sign-off's, and its DRC count is
-M4.S.2 alone, on the same 146 windows. It wrote runs/signoff.csv.
+M4.S.2 alone, on the same 146 windows.
 signoff-11 ran the four checks that read the constraint audit on route-18, at patience 4; all passed.
 signoff-12 ran power and IR drop alone on route-18, over the overlapped swap of the workload run.
 route-22 is the layout of the RTL's second change after the freeze, with ``scan_en`` timed in the shift
@@ -85,6 +86,8 @@ mode. From route-22 the overflow is that of placement's global route, against th
 signoff-13, the whole run on route-22, ended with the session before the constraint audit; its hold figure
 is the one shift-mode miss that its slack check printed, and its other figures were lost with the machine.
 route-23 is route-22 with ``scan_en`` held 10 ps earlier in the routed ECO, built again on a new machine.
+signoff-14 is the whole run on route-23, the first in which every check but drc passed; its slacks are
+sign-off's, and its DRC count is M4.S.2 alone, on 146 of the die's 726 windows. It wrote runs/signoff.csv.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -118,3 +121,4 @@ route-23 is route-22 with ``scan_en`` held 10 ps earlier in the routed ECO, buil
 .. _route-22: route-22.rst
 .. _signoff-13: signoff-13.rst
 .. _route-23: route-23.rst
+.. _signoff-14: signoff-14.rst
