@@ -11,7 +11,7 @@ Clocks and resets
 - The link partner resets its credit counters with ``rst_mgmt_n``. It then holds no rx credit and grants the block 8 tx credits, which the block assumes it holds. It sends its first flit only after the block has returned a credit. The block grants all 8 with ``mgmt_rx_credit`` pulses in 8 consecutive cycles, the first in the cycle after the 8th rising edge of ``clk_mgmt`` after the pin rises (interface note, section Port closing).
 - The partner can receive from that cycle on, because a held completion status may be sent at once.
 - A core reset leaves the partner's credits alone. Flits it sends while the block sees the core in reset are dropped and credited back.
-- The partner returns a tx credit only for a flit it has consumed. A completion status counts as delivered when the credit of its last flit comes back, and the block sends no other status until then.
+- The partner returns a tx credit only for a flit it has consumed. A completion status counts as delivered when the credit of its last flit comes back. Until then the block sends no other status, and handles no PREEMPT: one that arrives waits in the decoder, with every later command behind it.
 - In shift mode both clock ports carry the one shift clock. The two ports need not be balanced against each other, because every chain crosses between the domains at most once, through a lockup latch.
 
 Port budgets and clock arrival
@@ -48,7 +48,7 @@ Cluster controller
 
 - Every command gets one status, matched by its tag. The status of an accepted PREEMPT comes when its swap ends and can follow the statuses of later commands. Tags of outstanding commands must differ.
 - A status can arrive twice after a management reset. The block sends an unconfirmed completion status again, and the second copy has LINK_RST set. The controller drops a status whose command it has already seen answered.
-- After a management reset the controller sends QUERY first. A replayed completion status always comes before the answer. The controller reissues an outstanding PREEMPT only if no completion for it arrived before that answer, and a BUSY answer to the reissued PREEMPT means the first one is still running.
+- After a management reset the controller sends QUERY first. A replayed completion status always comes before the answer. An outstanding PREEMPT may be handled after the reset, so the QUERY's answer may already show it accepted. The controller reissues an outstanding PREEMPT only if no completion for it arrived before that answer, and a BUSY answer to the reissued PREEMPT means the first one is still running.
 - Statuses of commands handled before a core reset may still arrive after it, until the core port reopens, and the reset does not set CORE_RST in them (interface note, section Core reset alone). Every other command outstanding at the reset gets no status, one whose status would have to wait for tx credits or for the credit of an earlier completion status included.
 - A PREEMPT in progress at a core reset gets no status. The controller learns of the reset from the chip's reset controller, or from CORE_RST in the next status. To recover it makes a slot valid again by writing its row 7 and restores it with a restore-only PREEMPT. Rows and images of the slots that the interrupted swap used may be partly written and must be rewritten first.
 - The range lists must follow the rules of the interface note (section Image layout). No command writes the semaphore shadow, so restore only slots that a save has filled unless unspecified semaphores are acceptable.

@@ -166,7 +166,7 @@ Flits and credits
 - The block then pulses ``mgmt_rx_credit`` high for one cycle for each flit it has freed, at most one a cycle. Flits freed by a flush or dropped at a core reset are credited back the same way.
 - The block sends a flit on tx only while it holds a tx credit. It holds 8 after a management reset and gains one in each cycle in which ``mgmt_tx_credit`` is high.
 - A status packet is sent only when it is whole in the block and the block holds credits for all its flits. Its flits then go out on consecutive cycles.
-- After a completion status (SWAP_DONE, CRC_ERROR or AXI_ERROR) the block starts no other status packet until the tx credit of the completion's last flit is back. The partner must return a tx credit only for a flit it has consumed, and a partner that holds credits back holds back every later status too.
+- After a completion status (SWAP_DONE, CRC_ERROR or AXI_ERROR) the block starts no other status packet until the tx credit of the completion's last flit is back. A PREEMPT that arrives before that credit is back waits in the decoder, and every later command waits behind it. The partner must return a tx credit only for a flit it has consumed, and a partner that holds credits back holds back every later status too.
 - The command FIFO passes whole packets only. A packet longer than four flits is kept as its first four flits, which the decoder answers with BAD_LENGTH, or with BAD_OPCODE when its opcode is unknown. Its remaining flits are dropped and their credits returned.
 
 Command packets
@@ -479,7 +479,7 @@ Management reset alone
 
 In mid-traffic:
 
-- The link, its credit counters, both FIFOs in both halves and the decoder's packet framing are reset. Commands not yet handled are lost without a status, and a status packet being sent is cut at the tx port.
+- The link, its credit counters, both FIFOs in both halves and the decoder's packet framing are reset. Commands not yet handled are lost without a status, except the one command that the decoder holds (a PREEMPT waiting for the credit of a completion status, or any command waiting for room in the status queue). It is handled after the reset, ahead of every command received after the reset. A status packet being sent is cut at the tx port.
 - A swap in progress runs on and finishes.
 - The completion status of a PREEMPT (SWAP_DONE, CRC_ERROR or AXI_ERROR) is kept in the core domain until the tx credit of its last flit comes back. If that credit has not come back when the management reset comes, the status is sent again, ahead of the answer to any command received after the reset. A status can therefore arrive twice. Other statuses are not sent again.
 - The core domain's ports and the drain state are untouched.
