@@ -238,8 +238,8 @@ module cfg_decoder (
     end
   end
 
-  // A PREEMPT waits until the previous completion status has left the link, because only one
-  // completion is kept for replay.
+  // A PREEMPT waits until the tx credit of the last flit of the previous completion status is back,
+  // because only one completion is kept for replay.
   assign stall = queue_full | ((opcode == OP_PREEMPT) & (completion_ready | held_unconfirmed | replay_pending));
 
   always_ff @(posedge clk) begin
