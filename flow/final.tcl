@@ -1,6 +1,6 @@
 source flow/settings.tcl
 read_libraries
-read_db $build_dir/eco/eco.odb
+read_db $build_dir/shift_hold/shift_hold.odb
 
 # FINAL DATABASE
 # The DEF is written from the routed database before any extraction, with fill and taps; the netlist
