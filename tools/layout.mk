@@ -5,6 +5,7 @@ LAYOUT_TOOL   ?= laypnr
 LAYOUT_DIR    := build/tongs_cse
 NETLIST       ?= $(SYNTH_NETLIST)
 FUNC_SDC      ?= constraints/tongs_cse_func.sdc
+SHIFT_SDC     := constraints/tongs_cse_shift.sdc
 LAYOUT_COMMON := flow/settings.tcl
 
 # Clock tree options of the layout tool: skew within 25 of the 30 ps that the tree may have at SS, slew
@@ -15,7 +16,7 @@ CTS_ARGS ?= -max_skew 25 -max_slew 80 -distance_between_buffers 60 -clone_clock_
 
 export NETLIST FUNC_SDC CTS_ARGS
 
-.PHONY: floorplan pdn scan place cts route eco final layout_check layout_check_final layout_picture final_picture clock_report clock_report_final power_sources
+.PHONY: floorplan pdn scan place cts route eco shift_hold final layout_check layout_check_final layout_picture final_picture clock_report clock_report_final power_sources
 
 floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn/pdn.odb
@@ -24,6 +25,7 @@ place: $(LAYOUT_DIR)/place/placed.odb
 cts: $(LAYOUT_DIR)/cts/cts.odb
 route: $(LAYOUT_DIR)/route/route.odb
 eco: $(LAYOUT_DIR)/eco/eco.odb
+shift_hold: $(LAYOUT_DIR)/shift_hold/shift_hold.odb
 final: $(LAYOUT_DIR)/final/final.def $(LAYOUT_DIR)/final/final.gds
 
 # Each stage has a stamp of its inputs' content, like synthesis. A stage takes the previous one's
@@ -78,8 +80,25 @@ $(LAYOUT_DIR)/eco/eco.odb $(LAYOUT_DIR)/eco/eco.def &: $(LAYOUT_DIR)/eco/inputs.
 	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
 	  $(LAYOUT_TOOL) -exit tools/routed_eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 
-# The final database, DEF and netlist come from the ECO's database; the GDS is merged by KLayout.
-$(LAYOUT_DIR)/final/inputs.sha: flow/final.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco/eco.def FORCE
+# The shift hold ECO: openroad lists the pins that miss the hold margin at FF on the shift timing check's
+# extraction, and the layout tool delays each with buffers and routes what changed.
+SHIFT_HOLD_MARGIN ?= 5
+SHIFT_HOLD_DIR := $(LAYOUT_DIR)/shift_hold
+export SHIFT_HOLD_MARGIN
+
+$(SHIFT_HOLD_DIR)/inputs.sha: flow/shift_hold_endpoints.tcl flow/shift_hold_eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/eco/eco.def $(SHIFT_SDC) /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version; openroad -version; echo "margin $(SHIFT_HOLD_MARGIN) ps")
+
+$(SHIFT_HOLD_DIR)/shift_hold.odb $(SHIFT_HOLD_DIR)/shift_hold.def &: $(SHIFT_HOLD_DIR)/inputs.sha
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/endpoints_time.txt \
+	  openroad -exit -no_splash -threads 4 flow/shift_hold_endpoints.tcl > $(@D)/endpoints.log 2>&1 || (tail -20 $(@D)/endpoints.log; exit 1)
+	grep "^shift hold:" $(@D)/endpoints.log | tail -4
+	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(LAYOUT_TOOL) -exit flow/shift_hold_eco.tcl > $(@D)/shift_hold.log 2>&1 || (tail -20 $(@D)/shift_hold.log; exit 1)
+	grep "^shift hold:" $(@D)/shift_hold.log
+
+# The final database, DEF and netlist come from the shift hold ECO's database; the GDS is merged by KLayout.
+$(LAYOUT_DIR)/final/inputs.sha: flow/final.tcl flow/merge_gds.py $(LAYOUT_COMMON) $(SHIFT_HOLD_DIR)/shift_hold.def FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_TOOL) -version; klayout -v)
 
 $(LAYOUT_DIR)/final/final.odb $(LAYOUT_DIR)/final/final.def $(LAYOUT_DIR)/final/$(DESIGN).v &: $(LAYOUT_DIR)/final/inputs.sha
@@ -119,7 +138,6 @@ final_picture: $(LAYOUT_DIR)/final/final.def
 # write each mode's SDC. The four lines of sessions run side by side.
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
-SHIFT_SDC    := constraints/tongs_cse_shift.sdc
 VIEW_SDC     := $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 VIEW_FILES   := $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .v) $(VIEW_SDC) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_shift_$(corner).lib \
