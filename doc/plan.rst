@@ -112,6 +112,7 @@ Clock tree
 - The macro clock pins sit on the register tree slightly ahead of the flops that drive them, which covers the macros' 50 ps of input hold without thousands of hold buffers.
 - No net of the tree runs more than 60 um between two of its cells. Unbuffered, the root net of ``clk_core`` ran 563 um once routed and put 225 ps between two of its loads at FF (run route-4).
 - Hold is repaired on the placement estimate after the tree and on the extracted layout by the ECO stage, never on global routes, where the tree's nets read far slower than they route.
+- The routed ECO keeps 8 ps of hold in hand on the router's own extraction. The shift mode is then judged again on the extraction of the project's shift timing check, and every chain endpoint or SE pin under 5 ps of hold at FF, in any of its three clock cases, gets buffers just ahead of it (the shift hold ECO, run route-24). A chain path with a 0.1 ps wire read 9 ps apart on the two extractions (route-23).
 - The tree builder copies clock gates down to their register groups and hangs each copy's test enable on the original
   gate's ``scan_en`` leaf. After the tree, each net that carries SE pins keeps at most 16 of them within 25 um of its
   driver, and the other SE pins go under new leaf buffers grouped by place. A buffer of the tree builder's on such

@@ -105,27 +105,30 @@ that no chain endpoint is unconstrained, and it fails on any negative slack. On 
 in every case. On route-11 every case met setup and hold (hold +2.4 ps at FF), but the script failed: ``scan_en``
 also reached the outputs of 104 buffers named ``clkgate_enable*`` that the clock-tree stage had left on scan_en
 leaf nets with no load. The stage takes them out since route-12. On route-12 and route-18 the script passed
-in every case, and on route-22 and route-23 it fails on one chain path by 0.6 ps in every case (row shift_hold
-of signoff/pending):
+in every case. On route-22 and route-23 it failed on one chain path by 0.6 ps in every case, and since the
+shift hold ECO (route-24) it passes again:
 
 =================  ==============  ==============  ==============  ==============  ==============
-case               hold, route-23  hold, route-22  hold, route-18  hold, route-12  scan_en hold,
-                                                                                   route-23
+case               hold, route-24  hold, route-23  hold, route-18  hold, route-12  scan_en hold,
+                                                                                   route-24
 =================  ==============  ==============  ==============  ==============  ==============
-ports aligned      -0.6 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
-clk_mgmt +300 ps   -0.6 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
-clk_core +300 ps   -0.6 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
+ports aligned      +5.0 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
+clk_mgmt +300 ps   +5.0 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
+clk_core +300 ps   +5.0 ps         -0.6 ps         +0.8 ps         +1.2 ps         +5.3 ps
 =================  ==============  ==============  ==============  ==============  ==============
 
 Hold is at FF in every case. The worst chain path on route-12 and route-18 ran from ``scan_in[7]`` to an SI
-pin of the snapshot port's write skid buffer. On route-22 and route-23 it runs from
+pin of the snapshot port's write skid buffer. On route-22 and route-23 it ran from
 ``g_engine[2].u_engine.mem_wdata[207]`` to the SI pin of ``g_engine[0].u_engine.side_word[972]``, over a wire
-of 0.1 ps, so the clock arrivals decide it. The routed ECO repairs hold with 8 ps of margin on its own
-extraction, which reads this path at +8.6 ps, with the clock 14 to 20 ps later than the extraction that the
-script uses. Sign-off's shift mode reported no miss on it on route-22 (signoff-13) and route-23. The shift
+of 0.1 ps, so the clock arrivals decide it. The routed ECO repairs hold with 8 ps of margin on the router's
+own extraction, which read this path at +8.6 ps, with the clock 14 to 20 ps later than the extraction that
+the script uses. The shift hold ECO (``make shift_hold``, after the routed ECO) therefore judges the shift
+mode on the script's own extraction: it lists every chain endpoint and SE pin under 5 ps of hold at FF in
+any of the three cases and puts buffers just ahead of each. On route-24 it delayed 9 SI pins (-0.58 to
+4.99 ps), and the worst chain hold is now +5.0 ps, on ``g_engine[3].u_engine.side_word[337]``. The shift
 SDC leaves ``scan_en`` free, so the script also reports its worst setup and hold to the SE pins in each case:
-on route-23 setup has at least 5,346.8 ps in hand and hold 5.3 ps (2.7 ps on route-22, where sign-off read
--1.7 ps on one SE pin; the ECO has since held ``scan_en`` 10 ps earlier).
+on route-24 setup has at least 5,346.7 ps in hand and hold 5.3 ps (2.7 ps on route-22, where sign-off read
+-1.7 ps on one SE pin; the routed ECO has since held ``scan_en`` 10 ps earlier).
 
 Setup passes in every case with more than 4.3 ns to spare, and the lockup latch's paths pass with either
 port late. Until the shift SDC timed ``scan_in[0]`` from the clock at chain 0's first flop, which is on the
