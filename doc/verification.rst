@@ -150,14 +150,14 @@ pins of the scan flops and those that end at the ENA pins of the clock gates. Si
 lists them as needing the project's proof (signoff-14). The argument is structural. In shift the tester
 holds ``scan_en`` at 1. The items ``scan_flop_scan_enable`` and ``clock_gate_scan_enable`` of the floorplan
 check trace every SE pin back to the ``scan_en`` port through buffers and an even number of inverters, and
-fail on any other driver or an odd count; on route-23 they find all 33,918 scan flops and all 2,245 clock
+fail on any other driver or an odd count; on route-24 they find all 33,918 scan flops and all 2,245 clock
 gates on ``scan_en``, and on ``tests/cases/bad_floorplan.def`` both fail, on a flop and a gate whose enables
 are tied low and on a flop and a gate that take ``scan_en`` through one inverter. The inverter count was
 added once this argument was written; before it, an inverted enable would have passed. With SE at 1 the kit's SDFHx1 takes SI whatever D is, and an ICG passes its clock
 whatever ENA is, by the cells' Liberty functions, so no value at a D or ENA pin reaches a flop's next state
 in this mode and the paths to them cannot fail. The gate-level shift run (``make shift_sim``) flushes every
 chain with three times its length of random bits, so the D pins see changing functional data while the
-chains shift; on route-23 all 203,526 bits came back in the three clock cases.
+chains shift; on route-24 all 203,526 bits came back in the three clock cases.
 
 Floorplan, scan and supply check
 --------------------------------

@@ -75,6 +75,11 @@ Route-24's sign-off figures in this table are from ``signoff run --only slack,el
 check and Vt count. The routing of the nine nets moved a few neighbouring wires, which shows in the clock
 report's last digits.
 
+On route-24 ``make shift_sim`` flushed all 16 chains of the final netlist in the three clock cases (67,842
+bits each, none wrong, 132 s), ``make xcheck`` passed and ``make layout_check_final`` met every target. A
+one-off probe timed the functional SDC on the shift timing check's extraction of route-24: worst hold +2.2 ps
+at FF (``snp_rd_rsp_data[65]`` into the response skid buffer) and worst setup +32.5 ps at SS.
+
 .. image:: route-24.png
    :width: 480
    :alt: routed layout of route-24
