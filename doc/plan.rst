@@ -293,9 +293,9 @@ outline (width x height)                        Floorplan              die 326.4
 utilization                                     Floorplan              54.30% at the scan stage, 56.06% placed (place-1)
 SLVT share                                      Timing plan            7.5% of cells (synth-1)
 WNS and TNS at SS, ideal clocks                 Timing plan            +17.4 ps and 0 on clk_core, +122.5 ps on clk_mgmt (place-1)
-hold at FF, insertion delay and skew at SS      Timing plan            hold +2.6 ps (signoff-14); clk_core 349 to 420 ps and 70.1 ps (route-23)
-clock-pin slew at TT, port registers at SS      Clock tree             52.4 ps; within 29.5 ps of the mean (route-23)
-workload power and IR drop                      IR drop                168 mW over the overlapped swap; drop 2.13% VDD, 1.99% VSS, against 2.4% (signoff-14)
+hold at FF, insertion delay and skew at SS      Timing plan            hold +3.7 ps (signoff-15); clk_core 349 to 419 ps and 69.9 ps (route-24)
+clock-pin slew at TT, port registers at SS      Clock tree             52.4 ps; within 29.5 ps of the mean (route-24)
+workload power and IR drop                      IR drop                168 mW over the overlapped swap; drop 2.14% VDD, 1.99% VSS, against 2.4% (signoff-15)
 swap_cycles in the workload                     Swap cycles            1,052 (bench run workload)
 swap_cycles at 100 cycles of read latency       Memory latency         1,144 (bench run latency100)
 freeze and loop-counter latency                 Timing plan            2 and 4 cycles, held by bench assertions at 4 and 5

@@ -147,7 +147,7 @@ False paths inside the shift clock
 
 The shift SDC makes two sets of paths false inside its one clock, ``clk_scan``: those that end at the D
 pins of the scan flops and those that end at the ENA pins of the clock gates. Sign-off's exceptions check
-lists them as needing the project's proof (signoff-14). The argument is structural. In shift the tester
+lists them as needing the project's proof (signoff-14, signoff-15). The argument is structural. In shift the tester
 holds ``scan_en`` at 1. The items ``scan_flop_scan_enable`` and ``clock_gate_scan_enable`` of the floorplan
 check trace every SE pin back to the ``scan_en`` port through buffers and an even number of inverters, and
 fail on any other driver or an odd count; on route-24 they find all 33,918 scan flops and all 2,245 clock
@@ -180,6 +180,6 @@ What was not run
 ----------------
 
 - The bench checks that the semaphore write-back has been offered at the snapshot port before a release. The stricter rule, that the units have taken it, holds in the design but is not yet checked by the bench.
-- The gate-level runs of the bench on the synthesized and final netlists ran in the whole runs signoff-9 (route-12), signoff-10 (route-18) and signoff-14 (route-23), and all 22 passed each time. ``large_image`` is not among them (see above).
-- Sign-off's clocks check passed on route-23 in the whole run signoff-14 (clock-pin slew 50.6 ps at TT, port registers within 25.4 ps of ``clk_core``'s mean at SS). ``make clock_report_final`` (``scripts/clock_report.tcl``) also measures what sign-off does not judge, skew and insertion against the plan's targets, on the flow's extraction; its slew and port figures on route-23 (52.4 ps, 29.5 ps) are a little above sign-off's. It found 18 clock pins over the slew limit on route-5, none on route-6, 31 on route-10 and none since route-11, and its port part fails on route-5 with the bar lowered to 20 ps.
+- The gate-level runs of the bench on the synthesized and final netlists ran in the whole runs signoff-9 (route-12), signoff-10 (route-18), signoff-14 (route-23) and signoff-15 (route-24), and all 22 passed each time. ``large_image`` is not among them (see above).
+- Sign-off's clocks check passed on route-24 in the whole run signoff-15 (clock-pin slew 50.6 ps at TT, port registers within 25.4 ps of ``clk_core``'s mean at SS). ``make clock_report_final`` (``scripts/clock_report.tcl``) also measures what sign-off does not judge, skew and insertion against the plan's targets, on the flow's extraction; its slew and port figures on route-24 (52.4 ps, 29.5 ps) are a little above sign-off's. It found 18 clock pins over the slew limit on route-5, none on route-6, 31 on route-10 and none since route-11, and its port part fails on route-5 with the bar lowered to 20 ps.
 - Random snapshot latency per read is not measured against a cycle limit, since the specification gives none.

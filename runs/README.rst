@@ -48,6 +48,7 @@ signoff-13_  cut off        not kept   not kept  -1.7 (FF)  n/a          not end
 route-23_    final          +6.0       0.00      +8.0 (FF)  1,641 edges  0           26,635
 signoff-14_  ended          +16.8      0.00      +2.6 (FF)  n/a          66          not taken
 route-24_    final          +6.0       0.00      +8.0 (FF)  1,641 edges  0           26,636
+signoff-15_  ended          +16.3      0.00      +3.7 (FF)  n/a          66          not taken
 ===========  =============  =========  ========  =========  ===========  ==========  ==========
 
 Placement slacks use ideal clocks and placement parasitics, and hold is not repaired before the clock tree.
@@ -91,6 +92,8 @@ signoff-14 is the whole run on route-23, the first in which every check but drc 
 sign-off's, and its DRC count is M4.S.2 alone, on 146 of the die's 726 windows. It wrote runs/signoff.csv.
 route-24 is route-23 with the shift hold ECO after the routed ECO; its slack and hold columns are the routed
 ECO's, which the new stage leaves as they were, on the router's extraction.
+signoff-15 is the whole run on route-24; its slacks are sign-off's, and its DRC count is M4.S.2 alone, on
+146 of the die's 726 windows. It wrote runs/signoff.csv.
 
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
@@ -126,3 +129,4 @@ ECO's, which the new stage leaves as they were, on the router's extraction.
 .. _route-23: route-23.rst
 .. _signoff-14: signoff-14.rst
 .. _route-24: route-24.rst
+.. _signoff-15: signoff-15.rst
