@@ -135,4 +135,5 @@ Known weaknesses
 - The scan_en regrouping after the clock tree once closed loops of buffers in the enable tree (trial a of route-5). The floorplan check on the final DEF found them; it runs in ``make signoff``, not in CI, which stops at placement.
 - The power grid meets the static IR limit with little in hand over the overlapped swap (2.14% on VDD and 1.99% on VSS against 2.4%, run signoff-15 on route-24, at 168 mW), but only with M8 coming down to M5 on every other strap. The stacks' pads close M6 tracks, and the global routing of the same grid with stacks on every strap over the logic read -445 ps (run route-9), so the grid and the routing of the engine pin edges are held in a narrow balance.
 - The clock-tree stage left 104 buffers (``clkgate_enable*``) on scan_en leaf nets with no load, once it had moved the SE pins they fed to new leaf buffers (run route-11), and the shift-timing script failed on them. Since route-12 the stage takes them out; the script passed on route-12 with 1.2 ps of hold at FF and on route-18 with 0.8 ps, and on route-22 and route-23 it fails one chain path by 0.6 ps, which the routed ECO's extraction reads at +8.6 ps and sign-off's shift mode passes (row shift_hold of signoff/pending).
+- The routed ECO repairs functional hold on the router's own extraction alone, with 8 ps in hand. The shift hold ECO judges the shift mode again on the extraction of our shift timing check, but nothing does so for the functional mode: a one-off probe with the functional SDC on that extraction read hold at +2.2 ps at FF on route-24, where the ECO reads at least +8.0 ps and sign-off read +3.7 ps (signoff-15). It passes on all three, with less in hand than the ECO counts on.
 - The clock leaf regrouping of the routed ECO hangs its new buffers on the parent nets of the old leaves, and the registers behind them arrive up to 30 ps later (run route-6). The clock-pin slew limit is met (58.3 ps at TT on route-12), but the plan's skew target is missed by more than before, and on route-10 the regrouping itself overloaded a leaf net until the ECO capped the registers a leaf may take. A tree of strong buffers at 90 um steps (run route-14, runs/cts-2.rst) cut the mean insertion delay by 120 ps, but read 111.8 ps of skew once routed, its latest branch running round the keep-out.
